@@ -1,0 +1,93 @@
+Pipeline
+========
+
+This page fixes the cycle-by-cycle work of each unit. The port view is in the
+interface document; here we say which register holds what, so that the RTL,
+the models and the floorplan agree.
+
+Resolution to free
+------------------
+
+=====  ===============  ======================================================
+Cycle  Where            Work
+=====  ===============  ======================================================
+0      top, east strip  ``res_*`` into the input registers
+1      top to bank      validation against the tag state (a 32-to-1 lookup),
+                        then the wire into every bank's ``bc_`` registers; the
+                        same result is registered in the north band as the
+                        top's own copy of the broadcast
+2      bank             decode tags, clear mask columns, apply the kill,
+                        register the safe flags
+3      bank             select-and-update, SRAM read address
+4      bank             SRAM read into the candidate registers
+5      bank to top      ``cand_*`` wire into the merge's arrival registers
+6      top              relative stamps, pairwise age compare
+7      top              rank, credit limit, select into the output registers,
+                        ``take_*`` registers
+8      top, north edge  ``free_*`` at the rename port
+9      top, south edge  ``lsu_*`` at the load-store port
+=====  ===============  ======================================================
+
+Validation is combinational from the input registers. The tag state that it
+reads is registered in ``top_tags`` and lags the broadcast by one cycle, so a
+resolution in cycle 1 can be validated against a state that does not yet show
+the previous cycle's release. Every such case is harmless and is described
+under tag state below.
+
+Dispatch to bank write
+----------------------
+
+=====  =====================  ================================================
+Cycle  Where                  Work
+=====  =====================  ================================================
+A      top, north edge        ``disp_*`` into the input registers
+A+1    top, dispatch stage    tags, masks, entry choice, rotation, stamps;
+                              registered into ``wr_*`` for the banks and into
+                              the report stage
+A+2    top to bank            ``wr_*`` wire into the bank's write registers,
+                              which apply the bank's broadcast registers;
+                              ``disp_entry`` at the rename port;
+                              report stage forms the killed flags
+A+3    bank                   entry written, safe flag registered, SRAM
+                              written; ``res_alloc_*`` at the east port
+A+4    bank                   earliest select
+A+9    top, north edge        earliest free of the operation
+=====  =====================  ================================================
+
+An operation accepted in the cycle of a resolution that makes it safe reaches
+the rename port in cycle 9, which meets the bound with nothing to spare.
+
+Tag state and the broadcast copy
+--------------------------------
+
+``top_tags`` keeps, for each of the 32 branch and 32 load tags, its state,
+its generation and its branch mask (the branch tags that were outstanding
+when it was allocated). It applies the broadcast from the top's registered
+copy, one cycle after validation:
+
+* a resolution frees a live tag, returns a draining one, and clears the
+  tag's column in every per-tag branch mask;
+* a kill of branch tag ``k`` frees ``k`` and moves every tag whose branch mask
+  holds ``k`` from live to draining or from new to free;
+* the dispatch stage forms masks from the outstanding set with the copy's
+  clears taken out, so that a tag released in this cycle is never captured.
+
+A tag freed at the end of a cycle may be allocated in the next one. By then
+its clear has reached every bank, every operation between the dispatch stage
+and the bank write, and every per-tag mask.
+
+Merge
+-----
+
+The merge keeps two ranks of sixteen candidates: the arrivals of this cycle
+and those of the cycle before. A candidate that ranks below the credit limit
+in its first cycle, but within the next eight, is held for one more cycle and
+competes again, ahead of younger arrivals. If it loses again it goes back to
+its bank. The age relation between the two ranks is computed in the compare
+stage, so the rank stage sees 32 positions with all their pairwise order
+known, and counts for each how many valid positions are older.
+
+Stamps are compared relative to the start of the oldest quarter of the stamp
+range that holds live entries. The top keeps a count of live entries in each
+quarter; dispatch increments it, a free decrements it, and dispatch never
+enters a quarter whose count is not zero.
