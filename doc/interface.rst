@@ -20,7 +20,8 @@ Sizes
 Name               Value    Meaning
 =================  =======  ==============================================
 ``BANKS``          8        bank partitions
-``ENTRIES``        40       entries per bank (even, 24 to 48)
+``ENTRIES``        48       entries per bank (even, 24 to 48; planned at 40
+                            and set to 48 after trial synthesis)
 ``SLOTS``          8        operations per dispatch group, frees per cycle
 ``TAGS``           32       branch tags, and separately 32 load tags
 ``STAMP``          10 bits  dispatch stamp, 1,024 values in four quarters
@@ -61,7 +62,9 @@ Port            Dir  Width  Meaning
 ==============  ===  =====  ============================================
 
 N is the sum of the bank chains (``8 * BANK_CHAINS``) and the top's own
-chains (``TOP_CHAINS``). The bank chains come first, bank 0 lowest. The scan
+chains (``TOP_CHAINS``). The bank chains come first, bank 0 lowest, and the
+top's last chain is the one on ``ring_clk``. With 48 entries a bank has three
+chains and the top seven, so N is 31. The scan
 outputs are driven low in the RTL and are connected when the chains are
 stitched.
 
@@ -95,7 +98,10 @@ branch only.
 group of eight on top of any group accepted in the cycle before: a free entry
 in every bank, eight free branch tags, eight free load tags, and eight
 dispatch stamps that stay out of every quarter of the stamp range that still
-holds live entries. It is low in reset, for one cycle after reset ends, and
+holds live entries. The RTL reserves with margin: it asks for three free
+entries in every bank, eight free tags of each kind beyond those of the two
+groups in flight, and 24 stamps. It is low in reset, after a core reset until
+the configuration has been reloaded from the ring (a few ring cycles), and
 while the ring's dispatch hold bit is set.
 
 The entry numbers of a group accepted in cycle A appear on ``disp_entry`` in
@@ -106,7 +112,7 @@ lowest free entry is used. The testbench must not depend on which entry is
 chosen beyond these rules.
 
 **Kill against a stalled group.** When a kill arrives at the resolution port
-in cycle N, rename offers no operation younger than the killed branch from
+in cycle N, rename offers no operation of the killed branch's wrong path from
 cycle N+1 on. A group that it was holding with ``disp_ready`` low is
 withdrawn. The block cannot tell a wrong-path group from a good one, so a
 group accepted after cycle N is never killed by that kill.
@@ -189,7 +195,10 @@ by a resolution, by a kill of that branch tag, or, for a tag freed by an
 older branch's kill, by a resolution that stands as a cancel. A tag that is
 reported killed on ``res_alloc_killed`` is never returned. A draining tag is
 not allocated again until it is returned, so a late resolution can never
-match the tag's next owner.
+match the tag's next owner. The cluster never resolves a tag after it has
+returned it: a load whose tag it cancelled drops its late data return, or
+the cluster holds the cancel until the data returns. The generation bit
+catches such an error across one reuse only, and sets ``gen_error``.
 
 Outcomes at the resolution port:
 
@@ -367,6 +376,8 @@ configuration from the ring's CONFIG register. A ring reset alone leaves the
 core's configuration as it is. The two halves of every crossing between the
 domains are reset together, and the core half stays in reset until the ring
 half has confirmed through a synchronizer that its own reset has taken
-effect. A transfer cut by either reset is dropped whole and reported in
-XFER[2]. The first access after a reset ends is accepted in the first cycle
+effect, after either reset. A transfer cut by either reset is dropped
+whole. A cut by a core reset is reported in XFER[2]; a ring reset clears
+XFER with the rest of the ring's registers, so the ring master knows from its
+own reset that the transfer did not land. The first access after a reset ends is accepted in the first cycle
 in which ``disp_ready`` is high.

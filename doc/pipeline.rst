@@ -29,10 +29,13 @@ Cycle  Where            Work
 =====  ===============  ======================================================
 
 Validation is combinational from the input registers. The tag state that it
-reads is registered in ``top_tags`` and lags the broadcast by one cycle, so a
-resolution in cycle 1 can be validated against a state that does not yet show
-the previous cycle's release. Every such case is harmless and is described
-under tag state below.
+reads is registered in ``top_tags`` and lags the broadcast by one cycle, so
+validation takes the releases of the broadcast copy out of it first. Without
+that, a resolution repeated one cycle after the first would be taken again,
+set no error, and could release the tag in the cycle it is given to a new
+owner (found by the pipeline model). A late resolution of a tag that the
+copy's kill frees still goes out as a clear; every entry that carries it is
+killed, so it changes nothing.
 
 Dispatch to bank write
 ----------------------
@@ -72,7 +75,20 @@ copy, one cycle after validation:
 * the dispatch stage forms masks from the outstanding set with the copy's
   clears taken out, so that a tag released in this cycle is never captured.
 
-A tag freed at the end of a cycle may be allocated in the next one. By then
+The protocol models fixed four rules that the tag state must follow:
+
+* the dispatch stage captures exactly the tags that are new or live once the
+  copy is applied, so a tag that the copy's kill frees is never captured;
+* a tag turns live when its report register loads (end of cycle A+2), so a
+  kill whose copy applies in A+3 drains it rather than freeing it;
+* the report stage takes its killed flags from the copy, so only a group
+  accepted in the kill's own port cycle is reported killed;
+* a kill's freed set is read from the registered per-tag branch masks when
+  the copy is applied, which includes tags allocated in the kill's
+  validation cycle.
+
+A tag freed at the end of a cycle may be allocated from the cycle after next
+(the free list is refilled from registers). By then
 its clear has reached every bank, every operation between the dispatch stage
 and the bank write, and every per-tag mask.
 

@@ -1,0 +1,146 @@
+Clocks, resets and test
+=======================
+
+The block has two clocks, the core clock and the ring clock, and they are
+asynchronous to each other. Everything but the configuration ring runs on the
+core clock, and the banks see no other. Every crossing between the two stays
+inside ``top_ring``.
+
+Clocks
+------
+
+==============  ==============  ====================  ===========  ==============
+Clock           Port            Functional period     Shift        Enters at
+==============  ==============  ====================  ===========  ==============
+``clk``         ``clk``         833.3 ps (1.20 GHz),  10 ns        middle of the
+                                800 ps (1.25 GHz) in  (100 MHz)    north edge
+                                the ECO revision
+``ring_clk``    ``ring_clk``    10 ns (100 MHz)       10 ns        west edge
+==============  ==============  ====================  ===========  ==============
+
+Both levels are timed with 25 ps of setup uncertainty and 8 ps of hold
+uncertainty on every clock, and with 5% on-chip variation. The SRAM macros
+have a typical timing view only, so their arcs carry a further 10% derate
+and every figure that rests on them is an estimate.
+
+The top's clock tree starts at the ``clk`` pin and is balanced against the
+banks' clock pins, using the insertion delay stated in the bank timing
+views. The port budgets of the top are fractions of the period, so they
+scale with the ECO clock. They are listed in the Integration notes.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Each crossing is a request and acknowledge handshake. The request and the
+acknowledge pass through ``rob_sync``, and the data word stays steady from
+the request until the acknowledge. The crossings and the asynchronous reset
+inputs are constrained with a maximum delay of 0.8 ns instead of a false
+path. That keeps the data word's skew to within one core cycle of its
+request, which is far less than the two cycles of the synchronizer, and
+still holds at 1.25 GHz. Hold is not checked between the two clocks, which
+have no phase relation.
+
+Resets
+------
+
+Each domain has an active-low asynchronous reset (``rst_n`` for the core,
+``ring_rst_n`` for the ring). Each is synchronized in the top by
+``rob_reset_sync`` (asynchronous assertion, synchronous release), and each is
+also synchronized into the other domain for the crossing logic. Every other
+register resets synchronously, because the kit's scan flops have no
+asynchronous reset. The banks take the synchronized core reset as an
+ordinary input and register it first, like every bank port, so a bank
+leaves reset one cycle after the top's core logic.
+
+While a domain is in reset its ports accept nothing. The table gives what
+each reset does on its own and when both are applied.
+
+=======================  ===================================================
+Reset                    Effect
+=======================  ===================================================
+core alone               The window is emptied. The credit count goes to
+                         zero, every tag becomes free, and the core loses
+                         its configuration. ``disp_ready`` is low,
+                         ``free_credit`` and the resolution inputs are
+                         ignored, and every core ``_valid`` output is low.
+                         STATUS[2] shows the reset. When it ends, the ring
+                         sends CONFIG to the core again, and dispatch stays
+                         held until that reload has arrived.
+ring alone               The ring registers return to their reset values
+                         and ring packets are dropped. The core keeps its
+                         configuration and keeps running, and ignores the
+                         reload that follows, so CONFIG can read
+                         differently from what the core uses until the next
+                         CONFIG write.
+both                     Both of the above. The reload carries the ring's
+                         reset value of CONFIG.
+=======================  ===================================================
+
+A transfer between the domains that either reset cuts is dropped whole and
+reported in XFER[2]. The core half never takes a word that was only partly
+delivered.
+
+After a reset of either domain, the core half of every crossing stays in
+reset until the ring half has confirmed, through ``rob_sync``, that its own
+reset has taken effect. The ring half shows this on a level that is low
+while it is in reset, and the core half waits to see that level low and
+then high again. This matters for a short core reset. A core reset of 4 ns
+can fall between two ring clock edges, and without the confirmation the core
+half could restart while the ring half still holds an old request, and take
+it for a new one. The ring half's copy of the core reset is asserted
+asynchronously and released two ring clock edges after the pulse ends, so
+even a short pulse resets the ring half at a ring clock edge, and the core
+half cannot mistake a level left high from before the reset for the
+confirmation.
+
+The first access after any reset is a group accepted in the first cycle in
+which ``disp_ready`` is high. After a core reset that is a few ring cycles
+after the reset ends, once the reload has arrived.
+
+Modes
+-----
+
+The block has two modes, ``func`` and ``shift``. In ``func`` both clocks run
+at their functional periods and ``scan_en`` is low. In ``shift`` both clocks
+run at 10 ns, ``scan_en`` is high, and every port other than the ring's is
+timed with half the period outside. The ring ports keep 4 ns outside in both
+modes. Capture is timed in ``func``.
+
+Scan
+----
+
+Scan is mux-D on every register except the stages of the synchronizers
+(``rob_sync`` and ``rob_reset_sync``). Each chain holds registers of one
+clock domain only and at most 1,500 flops, so no lockup latches are needed.
+A bank has ``BANK_CHAINS`` chains, the number of its flops divided by 1,500
+and rounded up. At 48 entries a bank has 4,144 flops, which gives three
+chains, where the plan expected five. The top has ``TOP_CHAINS`` chains of
+its own, seven at present: six on ``clk`` for its about 7,500 flops and one
+on ``ring_clk``.
+
+``rob_top`` brings every chain out on ``scan_in`` and ``scan_out``, the
+bank chains first (bank 0 lowest) and then the top's, with the ring's chain
+last. At 48 entries that is 31 chains. The chains are stitched by location
+after the first placement, so ``scan_out`` is driven low in the RTL. A
+bank chain of about 1,380 flops shifts in 13.8 us at 100 MHz.
+
+Clock gating
+------------
+
+Clock gates are written into the RTL through ``rob_clock_gate``, which
+instantiates the kit's integrated clock-gating cell (``ICGx1_ASAP7_75t_R``).
+The kit cell is used instead of a latch and a gate, so that synthesis and the
+clock tree see a real gating cell with its checks. Its test enable is tied
+to ``scan_en``, so every gated register shifts in ``shift`` mode. Gates
+open only when their registers load. In the bank they cover:
+
+* the masks and killed bit of each entry, opened by a write to the entry or
+  a broadcast while it is valid
+* each parity's age matrix, opened by a write of that parity
+* the write registers, opened by ``wr_valid``
+* each parity's candidate registers, opened by a valid select
+
+At the top they cover the dispatch input registers (opened on acceptance),
+each bank's write registers, the dispatch and report stages, the per-tag
+masks, and the merge's arrival, compare, held, free and load-store
+registers, each opened while it holds a valid entry.

@@ -1,0 +1,271 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+specification's targets and the plan, and who worked concrete cases through
+it (R1 to R8 serious, m1 to m5 minor). A second review of the plan found five
+more cases (S1 to S5). The protocol models then found two faults in the
+specification and four rules that it had left open (P1 to P6). Each finding
+below was shown with a failing case, and the specification was changed as
+stated. No target was eased. Serious findings need a test or a run that
+shows them fixed, and the last column names it.
+
+The covering runs are those of the top's testbench (``rob_top_tb``) and the
+bank's (``rob_bank_tb``), named by their ``+test=`` argument, and the
+sign-off and layout runs of each level. Every top run also checks each cycle,
+against the reference model, that frees never exceed the credit count and
+that the load-store port follows the rename port by one cycle. This table
+names the runs only. Their results are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R1
+     - The broadcast had logic and a 470 um wire in one cycle with no stage
+       for the wire. Counting one gave nine cycles, and a spare wire stage
+       would have given ten.
+     - serious
+     - Validation sits next to the resolution registers and drives the wire
+       straight into the banks' broadcast registers. The latency table
+       counts eight cycles.
+     - Top ``+test=latency`` (each resolution port, each bank position),
+       bank ``+test=latency``, and routed timing of the broadcast to
+       ``u_bank_4`` (not routed yet).
+   * - R2
+     - After kills and refills the live stamps span more than half the
+       range, so a modulo compare can rank a young entry older, form an
+       order cycle and put two records in one slot.
+     - serious
+     - Live counts for each quarter of the stamp range. Dispatch never
+       enters an occupied quarter, and the merge compares relative to the
+       oldest occupied quarter.
+     - Top ``+test=age``.
+   * - R3
+     - An operation accepted in its resolution's own cycle needed nine
+       cycles with one dispatch stage and ten with two.
+     - serious
+     - One top dispatch stage. If it misses timing, a bank loads a write
+       that is safe on arrival straight into its candidate register.
+     - Top ``+test=latency``, at the earliest legal resolution.
+   * - R4
+     - A bank tested only inside the top means eight bank netlists in one
+       gate-level and power run, twice what sign-off fits in one level.
+     - serious
+     - The bank has its own self-checking testbench at its ports, driven
+       from the reference model.
+     - ``rob_bank_tb`` itself, and the bank's full sign-off run with
+       gate-level simulation and power from ``+test=workload`` (not run
+       yet).
+   * - R5
+     - A released tag stayed in the per-tag masks, so a kill of its next
+       owner freed an older, unresolved branch's tag.
+     - serious
+     - A release clears the tag's column in every per-tag mask in the same
+       cycle.
+     - Top ``+test=tags``, and the tag protocol model.
+   * - R6
+     - A late resolution of a tag freed by a kill passed validation and
+       cleared the tag's next owner, freeing entries before their load.
+     - serious
+     - A generation bit on every allocation, resolution and kill. A
+       mismatch is ignored and counted. Operations killed in their own
+       acceptance cycle are reported as killed.
+     - Top ``+test=tags``, and the tag protocol model.
+   * - R7
+     - A core reset alone cleared a crossing's request and data while the
+       ring's synchronizer still held the request, so the ring loaded a
+       cleared or metastable word.
+     - serious
+     - Both halves of each crossing reset together, each reset is
+       synchronized into the other domain, and a cut transfer is dropped
+       and reported.
+     - Top ``+test=core_reset`` and ``+test=ring_reset``, bank
+       ``+test=reset``.
+   * - R8
+     - Two full merge groups back to back could free 16 entries against 8
+       credits, because the second checked credits a cycle early.
+     - serious
+     - The credit limit is applied in the rank cycle, against the count
+       left after the previous cycle's frees.
+     - Top ``+test=credits``, and the credit check of every top run.
+   * - m1
+     - Four chains a bank overflow 1,500 flops at 48 entries.
+     - minor
+     - The chain count is the flop count divided by 1,500, rounded up. At
+       48 entries a bank has 4,144 flops and three chains.
+     - The floorplan and scan check in CI (``make check-floorplan``).
+   * - m2
+     - The bank outline of 72 by 108 um gave 56.8% and was not a whole
+       number of sites.
+     - minor
+     - The outline is whole sites and rows. With the plan's estimate that
+       was 1,344 sites by 403 rows (72.576 by 108.81 um, 56.0%). From the
+       trial netlist it is now 1,142 by 342 (61.668 by 92.340 um, 56.1%).
+     - The floorplan and scan check in CI (``make check-floorplan``).
+   * - m3
+     - North-edge bank pins on M6, which runs horizontally.
+     - minor
+     - All bank pins on M5.
+     - The floorplan and scan check in CI (``make check-floorplan``).
+   * - m4
+     - The load-store outputs in the south band could not leave in the
+       same cycle as the rename free.
+     - minor
+     - The south band registers them, and the load-store unit sees each
+       free one cycle after rename.
+     - The load-store check of every top run.
+   * - m5
+     - The top has no horizontal layer over the banks for about 1,250 nets
+       running east to west. Not shown to fail.
+     - minor
+     - The north band's height is set from global-route congestion at the
+       first placement.
+     - Global routes of the first top placements (Floorplan, North band
+       height). A 30 um band overflowed, and the band is now 60 um.
+   * - S1
+     - With one generation bit, a load freed by a kill can resolve late
+       after its tag has been reused twice, match the third owner's
+       generation and clear it.
+     - serious
+     - A tag freed by a kill drains until the execution cluster returns
+       it, and is not allocated before. The cluster returns every live tag
+       exactly once.
+     - Top ``+test=tags``, and the tag protocol model.
+   * - S2
+     - A wrong-path group stalled at the dispatch port across a kill was
+       accepted later, never killed, and freed as a good operation.
+     - serious
+     - Rename offers no wrong-path operation after the cycle of a kill and
+       withdraws a stalled group.
+     - Top ``+test=credits``, whose rename withdraws a group stalled
+       across a kill.
+   * - S3
+     - A candidate that lost the merge once went back to its bank and
+       reached rename five cycles over the bound of nine.
+     - serious
+     - The merge holds a losing candidate one more cycle and lets it
+       compete again ahead of younger arrivals.
+     - Top ``+test=latency`` (nine made safe together), bank
+       ``+test=takes``.
+   * - S4
+     - A core reset of 4 ns between two ring clock edges restarted the
+       core half of a crossing while the ring half still held a request,
+       so a mixed word or a false "not done" could follow.
+     - serious
+     - After a core reset the core half of each crossing stays in reset
+       until the ring half confirms its own reset through a synchronizer.
+     - Top ``+test=core_reset``, with a short reset between two ring
+       clock edges during a CONFIG write.
+   * - S5
+     - The top's IR-drop analysis could see no load for the eight banks,
+       so both levels would pass 1.5% while the real drops add to more
+       than 3%.
+     - serious
+     - No change needed. The top's analysis loads each bank instance with
+       the total power of that bank's own sign-off, its SRAMs' 2 mW each
+       included. This is the sign-off command's default for a hardened
+       block, which the top's sign-off configuration relies on.
+     - The top's full sign-off run. Not run yet.
+   * - P1
+     - Validation read the registered tag state, which lags the broadcast by
+       a cycle. A repeated resolution of a tag in the next cycle was taken
+       as valid, set no error, cleared the column again, and could release
+       the tag after it had been given to a new branch.
+     - serious
+     - Validation reads the tag state as it will be once the previous
+       broadcast's copy is applied, so the repeat is a resolution of a free
+       tag.
+     - Pipeline model (seeded fault 1 found), and a planned top
+       ``+test=tags`` case that repeats a resolution in the next cycle.
+   * - P2
+     - One generation bit tells a stale resolution from the tag's next
+       owner only. A cancelled load whose data return is still resolved
+       afterwards matches the owner after two reuses.
+     - serious
+     - The execution cluster never resolves a tag after it has returned it.
+       The data return of a cancelled load is dropped by the cluster, or the
+       cancel waits for it. The generation bit detects a breach across one
+       reuse only.
+     - Tag model (seeded fault 4 found), and top ``+test=tags`` with one
+       reuse. Two reuses are a breach of the cluster's rule and are not
+       tested.
+   * - P3
+     - The dispatch stage took only resolved and killed tags out of the
+       outstanding set. An operation staged in the cycle a kill was applied
+       kept a younger tag that the kill had freed, and waited for that
+       tag's next owner.
+     - serious
+     - The dispatch stage captures exactly the tags that are new or live
+       once the copy is applied, kill included.
+     - Pipeline model (seeded fault 3 found), and a planned top
+       ``+test=tags`` case.
+   * - P4
+     - A tag that turned live only when shown on ``res_alloc_*`` could be
+       freed instead of drained by a kill in the cycle before, and its
+       cancel then hit a free tag.
+     - serious
+     - A tag turns live when its report register is loaded, a cycle before
+       it is shown.
+     - Pipeline model (seeded fault 5 found), and a planned top
+       ``+test=tags`` case.
+   * - P5
+     - A report stage that took its killed flags from the current
+       validation reported a group as killed by a kill of a later cycle.
+     - serious
+     - The killed flags come from the top's copy of the broadcast.
+     - Pipeline model (seeded fault 6 found), and a planned top
+       ``+test=tags`` case.
+   * - P6
+     - A kill that took its freed set from the per-tag masks at validation
+       missed a tag allocated in that same cycle, which then leaked.
+     - serious
+     - The freed set is taken from the registered per-tag masks when the
+       copy is applied.
+     - Pipeline model (seeded fault 7 found), and a planned top
+       ``+test=tags`` case.
+
+Protocol models
+---------------
+
+The tag protocol and the dispatch pipeline that reads and writes it are
+model-checked in Murphi (``make -C model``), at the smallest sizes at which
+requests collide. Each model also has seeded faults, and every one of them
+must be found, so each check is seen to fail.
+
+============  =====================================================  ==========
+Model         Size                                                   Faults
+============  =====================================================  ==========
+tag protocol  2 branch tags, 1 load tag, 3 operations, one           6
+              resolution port and the kill
+pipeline      2 branch tags, 2 load tags, groups of 2, 5 entries,    8
+              one resolution port and the kill
+============  =====================================================  ==========
+
+In the latest runs of ``make -C model`` the tag model found no error in 347,376
+states (7 s) and the pipeline model none in 456,404 states (31 s), and each
+of the 14 seeded faults was found. The model's own notes describe every
+check in full.
+
+The tag model checks ownership (no mask holds a free or draining tag, and the
+cluster holds exactly the live and draining tags), that no stale resolution
+reaches a tag's next owner, and that the window always drains. The pipeline
+model runs cycle by cycle with every table of the Pipeline document and
+checks the outcome of each port case, the killed flags on ``res_alloc_*``,
+that no operation keeps a free or draining tag, and that the window drains
+once rename stops. Both drain bounds are shown to be tight, because a bound
+one step shorter fails.
+
+The tag model takes each message as atomic, so it has no pipeline timing,
+no groups, no banks and no two ports resolving one tag. The pipeline model
+leaves out the generation bits, more than one resolution port and more than
+one bank, groups with two branches or two loads, the bank's select and
+everything after it (an entry leaves in the cycle it is safe), the
+rotation, reset and the ring. A larger pipeline model (3 branch and 2 load
+tags) did not finish within the five-minute limit and is not run.
+
