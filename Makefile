@@ -1,0 +1,117 @@
+# gumweed-rob: synthesis of both levels, hooks for the layout, and the checks
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+export FLOW_HOME ?= /opt/orfs/flow
+
+LEVELS := rob_bank rob_top
+
+# RTL of a level, as its design JSON lists it
+design_rtl = $(filter rtl/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
+BANK_RTL := $(or $(call design_rtl,rob_bank),$(sort $(wildcard rtl/*.v)))
+TOP_RTL := $(or $(call design_rtl,rob_top),$(sort $(wildcard rtl/*.v)))
+REGFILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+.PHONY: all synth synth-bank synth-top synth-depth layout early early-bank early-top \
+        check check-bank check-top signoff ci versions FORCE
+
+all: synth layout
+
+
+## stamps
+
+# A stamp holds the tool version, the settings and the hash of every input.
+# It is rewritten only when that text changes, so a stage reruns on new
+# content and never on a newer date alone.
+define stamp
+@mkdir -p $(@D)
+@{ $(SYNTH_VERSION); echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+
+## synthesis
+
+synth: synth-bank synth-top
+synth-bank: build/rob_bank/synth.v
+synth-top: build/rob_top/synth.v
+
+BANK_SYNTH_INPUTS := $(BANK_RTL) constraints/rob_bank.sdc $(SYNTH_SCRIPT) tools/tools.mk $(REGFILE_LIB) $(SDC_HELPER)
+build/rob_bank/synth.stamp: FORCE
+	$(call stamp,$(BANK_SYNTH_INPUTS),$(SYNTH_SETTINGS_TEXT))
+
+build/rob_bank/synth.v: build/rob_bank/synth.stamp
+	$(call synthesize,rob_bank,$(BANK_RTL),,rst_n,$(REGFILE_LIB))
+
+# The top is synthesized with the bank as a black box, timed by a model of
+# the bank's own synthesized netlist until the bank is laid out.
+BANK_MODEL := build/rob_bank/synth_model.lib
+build/rob_bank/synth_model.stamp: FORCE
+	$(call stamp,build/rob_bank/synth.v constraints/rob_bank.sdc scripts/bank_model.tcl,$(SYNTH_VT))
+
+$(BANK_MODEL): build/rob_bank/synth_model.stamp build/rob_bank/synth.v
+	BANK_NETLIST=build/rob_bank/synth.v BANK_MODEL=$@ BANK_VT="$(SYNTH_VT)" \
+	  sta -no_init -exit scripts/bank_model.tcl > build/rob_bank/synth_model.log 2>&1
+
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SDC_HELPER) $(BANK_MODEL)
+build/rob_top/synth.stamp: FORCE $(BANK_MODEL)
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS_TEXT))
+
+build/rob_top/synth.v: build/rob_top/synth.stamp
+	$(call synthesize,rob_top,$(TOP_RTL),rob_bank,rst_n ring_rst_n,$(BANK_MODEL))
+
+
+# Slack by logic depth, with wide nets buffered and no wires (not part of all)
+synth-depth: build/rob_bank/synth.v build/rob_top/synth.v $(BANK_MODEL)
+	LEVEL=rob_bank DEPTH_REPORT=build/rob_bank/synth_depth.txt \
+	  openroad -exit -no_init scripts/synth_depth.tcl > build/rob_bank/synth_depth.log 2>&1
+	LEVEL=rob_top DEPTH_REPORT=build/rob_top/synth_depth.txt \
+	  openroad -exit -no_init scripts/synth_depth.tcl > build/rob_top/synth_depth.log 2>&1
+	@grep -H '^wns\|^tns' build/rob_*/synth_depth.txt
+
+
+## layout
+
+# The floorplan, placement, clock tree and routing scripts bring their own
+# make fragments in flow/. Each adds its goals to LAYOUT_GOALS, and those
+# that CI runs to CI_GOALS.
+LAYOUT_GOALS :=
+CI_GOALS :=
+-include $(sort $(wildcard flow/*.mk))
+
+layout: $(LAYOUT_GOALS)
+
+
+## checks
+
+# Constraints against the limits, on the placed database where the layout
+# gives one and on the synthesized netlist before that.
+EARLY_bank ?= build/rob_bank/synth.v
+EARLY_top ?= build/rob_top/synth.v
+
+early: early-bank early-top
+early-bank: $(EARLY_bank)
+	signoff run signoff/rob_bank.toml --early $(EARLY_bank)
+early-top: $(EARLY_top)
+	signoff run signoff/rob_top.toml --early $(EARLY_top)
+
+check: check-bank check-top
+check-bank:
+	signoff run signoff/rob_bank.toml --only lock,design,bench
+check-top:
+	signoff run signoff/rob_top.toml --only lock,design,bench
+
+# The bank is signed off whole before the top, whose levels check needs it.
+signoff: all
+	signoff run signoff/rob_bank.toml
+	signoff run signoff/rob_top.toml
+
+ci: check synth early $(CI_GOALS)
+
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,64 @@
+# rob_bank: one bank partition, hardened and placed eight times at the top
+
+include = "signoff/rob_bank.limits.toml"
+design = "designs/rob_bank.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_bank.sdc"]
+
+# Port budgets from the top's floorplan: a top register, a repeated wire and
+# a bank register on every path, with the broadcast validated ahead of its wire
+[[timing.port]]
+name = ["wr_*", "take_*", "rst_n"]
+input_ns = [0, 0.31]
+
+[[timing.port]]
+name = ["bc_*"]
+input_ns = [0, 0.525]
+
+[[timing.port]]
+name = ["cand_*"]
+output_ns = [0, 0.24]
+
+# Scan ports go straight to the top's pins: half the period there, plus the
+# longest top wire
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0, 0.70]
+output_ns = [0, 0.70]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0, 5.29]
+output_ns = [0, 5.29]
+
+# The kit's model of the register file has other ports, so the project's own
+# model stands in for it. Its Liberty view is typical only.
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+[files]
+synth = "build/rob_bank/synth.v"
+def = "build/rob_bank/final.def"
+gds = "build/rob_bank/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["cand_entry[0]", "cand_entry[6]"]
+reason = "the even candidate's entry index is always even and the odd one's odd; the port carries the whole index as the interface gives it"
