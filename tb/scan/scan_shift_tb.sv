@@ -45,7 +45,7 @@ module scan_shift_tb;
   initial begin
     logic [CHAINS-1:0] bits;
 
-    // Flush with zeros; a chain that is cut or floats stays unknown
+    // Flush with zeros. A chain that is cut or floats stays unknown.
     scan_en = 1'b1;
     repeat (FLUSH) begin
       @(negedge clk);
@@ -91,12 +91,15 @@ module scan_shift_tb;
         $display("scan_shift: PASS chain %0d length %0d %s", chain, length[chain],
                  polarity[chain] ? "inverting" : "non-inverting");
         total += length[chain];
-      end else begin
+      end else if (length[chain] < 0) begin
+        $display("scan_shift: FAIL chain %0d scan_out never followed scan_in", chain);
+        failures++;
+      end else if (length[chain] > MAX_LENGTH) begin
         $display("scan_shift: FAIL chain %0d length %0d, limit %0d", chain, length[chain], MAX_LENGTH);
         failures++;
       end
     end
-    if (FLOPS > 0 && total != FLOPS) begin
+    if (total != FLOPS) begin
       $display("scan_shift: FAIL %0d flops on the chains, %0d scan flops in the netlist", total, FLOPS);
       failures++;
     end else begin
