@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is at the SS corner with 5%
+OCV and 25 ps setup uncertainty, at 833.3 ps unless the row says otherwise.
+Overflow is the global router's, in tracks. Areas are cell area as the stage
+reports it (the top's includes the eight bank outlines). A run named ``ci``
+is a clean ``make ci`` in a fresh clone of the commit given.
+
+====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
+Run                   Commit    Level     Stage           WNS ps   TNS ps    Hold   Overflow  DRC    Area um2
+====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
+trial-synth-40        ba335fe   rob_bank  synthesis       +11 (1)  n/a       n/a    n/a       n/a    2,006 + 459 SRAM
+ci                    237caa0   rob_bank  synthesis       +3 (1)   n/a       n/a    n/a       n/a    2,404 + 459 SRAM
+ci                    237caa0   rob_top   synthesis       +1 (1)   n/a       n/a    n/a       n/a    8,210
+ci                    237caa0   rob_bank  placement       -5.9     -11.7     n/r    2         n/r    3,329 (58.5%)
+ci                    237caa0   rob_top   placement       0.0      0.0       n/r    48,250    n/r    57,514 (75.4%)
+band-r5               237caa0   rob_top   placement       0.0      0.0       n/r    209       n/r    (60 um band)
+====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
+
+(1) Synthesis' own estimate for the 800 ps RTL clock, with wires estimated
+from fan-out; not a layout figure. n/r: not run at that stage. n/a: does not
+apply.
+
+Records
+-------
+
+* ``trial-synthesis.rst``: the bank's size and the choice of ``ENTRIES``
+* ``placement.rst``: the first placement of both levels
+* ``north-band.rst``: the height of the top's north band
