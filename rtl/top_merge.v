@@ -118,10 +118,10 @@ module top_merge (
   reg [15:0] rank_cross [0:15];
   reg [4:0]  rank_base [0:15];
   reg [4:0]  held_base [0:15];
-  reg [1:0]  oldest_quarter;
+  reg [3:0]  oldest_quarter;
 
-  logic [9:0]  arrive_age [0:15];
-  logic [9:0]  previous_age [0:15];
+  logic [1:0]  oldest_next;
+  logic [15:0] quarter_older;
   logic [15:0] before_next [0:15];
   logic [15:0] cross_next [0:15];
   logic [15:0] arrival_older [0:15];
@@ -129,17 +129,53 @@ module top_merge (
   logic [4:0]  rank_base_next [0:15];
   logic [4:0]  previous_base [0:15];
 
+  // Every live stamp lies in one window of 1,024 that starts at the oldest
+  // live quarter and does not wrap, because dispatch never enters a quarter
+  // that holds live entries. Age is the stamp's distance from that start.
+  // Two stamps of one quarter compare by their low bits alone, and stamps of
+  // different quarters by the quarters' distances, so the stamps never pass
+  // through a subtractor.
+  function automatic logic stamp_older(input [9:0] first, input [9:0] second, input [15:0] order);
+    if (first[9:8] == second[9:8]) begin
+      stamp_older = first[7:0] < second[7:0];
+    end else begin
+      stamp_older = order[{first[9:8], second[9:8]}];
+    end
+  endfunction
+
+  function automatic logic quarter_nearer(input [1:0] first, input [1:0] second, input [1:0] oldest);
+    logic [1:0] first_distance;
+    logic [1:0] second_distance;
+    begin
+      first_distance = first - oldest;
+      second_distance = second - oldest;
+      quarter_nearer = first_distance < second_distance;
+    end
+  endfunction
+
+  // quarter_older[4x+y]: quarter x is nearer the oldest quarter than y.
+  // The oldest quarter is kept one-hot, so that each of these is a single
+  // gate from the registers.
+  always_comb begin
+    for (int x = 0; x < 4; x = x + 1) begin
+      for (int y = 0; y < 4; y = y + 1) begin
+        quarter_older[4*x+y] = 1'b0;
+        for (int oldest = 0; oldest < 4; oldest = oldest + 1) begin
+          if (quarter_nearer(x[1:0], y[1:0], oldest[1:0])) begin
+            quarter_older[4*x+y] = quarter_older[4*x+y] | oldest_quarter[oldest];
+          end
+        end
+      end
+    end
+  end
+
   // before_next[p][q] (p < q): arrival p is older than arrival q.
   // cross_next[p][h]: previous arrival h is older than arrival p.
   always_comb begin
     for (int p = 0; p < 16; p = p + 1) begin
-      arrive_age[p] = arrive_record[p][33:24] - {oldest_quarter, 8'd0};
-      previous_age[p] = rank_record[p][33:24] - {oldest_quarter, 8'd0};
-    end
-    for (int p = 0; p < 16; p = p + 1) begin
       for (int q = 0; q < 16; q = q + 1) begin
-        before_next[p][q] = (q > p) ? (arrive_age[p] < arrive_age[q]) : 1'b0;
-        cross_next[p][q] = previous_age[q] < arrive_age[p];
+        before_next[p][q] = (q > p) ? stamp_older(arrive_record[p][33:24], arrive_record[q][33:24], quarter_older) : 1'b0;
+        cross_next[p][q] = stamp_older(rank_record[q][33:24], arrive_record[p][33:24], quarter_older);
       end
     end
     // arrival_older[p][q]: arrival q is older than arrival p
@@ -164,6 +200,7 @@ module top_merge (
 
   // rank stage inputs
   reg [15:0] held_valid;
+  reg [15:0] held_valid_copy;
   reg [5:0]  held_entry [0:15];
   reg        held_killed [0:15];
   reg [33:0] held_record [0:15];
@@ -189,14 +226,18 @@ module top_merge (
   );
 
   // The counts of older arrivals load in every cycle, because a held
-  // position needs its count of zero when no candidates arrive.
+  // position needs its count of zero when no candidates arrive. The held
+  // valid bits are kept twice, so that each copy drives half of the held
+  // counts at the start of the rank stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rank_valid <= 16'd0;
       held_valid <= 16'd0;
+      held_valid_copy <= 16'd0;
     end else begin
       rank_valid <= arrive_valid;
       held_valid <= hold_next;
+      held_valid_copy <= hold_next;
     end
     for (int p = 0; p < 16; p = p + 1) begin
       rank_base[p] <= rank_base_next[p];
@@ -225,12 +266,11 @@ module top_merge (
 
   // credits
   reg  [8:0] credit;
+  reg  [3:0] credit_cap;
   wire [3:0] free_limit;
-  wire [3:0] credit_cap;
   wire [3:0] take_limit;
 
   assign free_limit = {1'b0, cfg_free_limit} + 4'd1;
-  assign credit_cap = (credit > 9'd8) ? 4'd8 : credit[3:0];
   assign take_limit = (credit_cap < free_limit) ? credit_cap : free_limit;
 
   // rank stage
@@ -241,7 +281,9 @@ module top_merge (
   logic [31:0] position_valid;
   logic [15:0] held_older [0:31];
   logic [4:0]  position_base [0:31];
+  logic [4:0]  held_count [0:31];
   logic [5:0]  rank [0:31];
+  logic [7:0]  slot_open;
   logic [31:0] accept;
   logic [31:0] select [0:7];
   logic [5:0]  position_entry [0:31];
@@ -277,8 +319,13 @@ module top_merge (
       position_base[16+p] = held_base[p];
     end
 
+    for (int p = 0; p < 16; p = p + 1) begin
+      held_count[p] = count_sixteen(held_older[p] & held_valid_copy);
+      held_count[16+p] = count_sixteen(held_older[16+p] & held_valid);
+    end
+
     for (int p = 0; p < 32; p = p + 1) begin
-      rank[p] = {1'b0, position_base[p]} + {1'b0, count_sixteen(held_older[p] & held_valid)};
+      rank[p] = {1'b0, position_base[p]} + {1'b0, held_count[p]};
       accept[p] = position_valid[p] & (rank[p] < {2'd0, take_limit});
     end
 
@@ -286,9 +333,13 @@ module top_merge (
       hold_next[p] = position_valid[p] & ~accept[p] & (rank[p] < {2'd0, take_limit} + 6'd8);
     end
 
+    // A free's slot is its rank. The held count is matched against the slot
+    // less the base, which is ready early, rather than the rank against the
+    // slot, to keep the adder out of the way to the output multiplexers.
     for (int s = 0; s < 8; s = s + 1) begin
+      slot_open[s] = s[3:0] < take_limit;
       for (int p = 0; p < 32; p = p + 1) begin
-        select[s][p] = accept[p] & (rank[p] == s[5:0]);
+        select[s][p] = position_valid[p] & slot_open[s] & ({1'b0, held_count[p]} == s[5:0] - {1'b0, position_base[p]});
       end
     end
 
@@ -411,17 +462,23 @@ module top_merge (
   // Credits returned in a cycle are counted at its end, so the rank stage of
   // the next cycle can spend them. The count saturates at 511. The credits
   // arrive late in the cycle and are added to a difference formed early.
+  // A copy capped at eight is kept beside the count, so that the rank stage
+  // takes its limit from a register.
   wire [8:0] credit_left;
   wire [9:0] credit_sum;
+  wire [8:0] credit_next;
 
   assign credit_left = credit - {5'd0, free_count};
   assign credit_sum = {1'b0, credit_left} + {6'd0, free_credit};
+  assign credit_next = credit_sum[9] ? 9'd511 : credit_sum[8:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 9'd0;
+      credit_cap <= 4'd0;
     end else begin
-      credit <= credit_sum[9] ? 9'd511 : credit_sum[8:0];
+      credit <= credit_next;
+      credit_cap <= (credit_next > 9'd8) ? 4'd8 : credit_next[3:0];
     end
   end
 
@@ -431,7 +488,6 @@ module top_merge (
   // last dispatched stamp that holds any.
   reg   [8:0] quarter_count [0:3];
   logic [3:0] quarter_free [0:3];
-  logic [1:0] oldest_next;
 
   always_comb begin
     for (int q = 0; q < 4; q = q + 1) begin
@@ -456,12 +512,12 @@ module top_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oldest_quarter <= 2'd0;
+      oldest_quarter <= 4'b0001;
       for (int q = 0; q < 4; q = q + 1) begin
         quarter_count[q] <= 9'd0;
       end
     end else begin
-      oldest_quarter <= oldest_next;
+      oldest_quarter <= 4'b0001 << oldest_next;
       for (int q = 0; q < 4; q = q + 1) begin
         quarter_count[q] <= quarter_count[q] + {5'd0, quarter_add[4*q +: 4]} - {5'd0, quarter_free[q]};
       end
