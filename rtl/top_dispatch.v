@@ -274,9 +274,18 @@ module top_dispatch #(
     quarter_room = 9'd256 - {1'b0, stamp[7:0]};
     first_part = (quarter_room < {5'd0, group_size}) ? quarter_room[3:0] : group_size;
     second_quarter = stamp[9:8] + 2'd1;
-    quarter_add_next = 16'd0;
-    quarter_add_next[4*stamp[9:8] +: 4] = first_part;
-    quarter_add_next[4*second_quarter +: 4] = group_size - first_part;
+
+    // Each quarter's field is chosen by a compare rather than written at a
+    // variable offset, which Verilator misreads once Yosys has flattened it.
+    for (int q = 0; q < 4; q = q + 1) begin
+      if (stamp[9:8] == q[1:0]) begin
+        quarter_add_next[4*q +: 4] = first_part;
+      end else if (second_quarter == q[1:0]) begin
+        quarter_add_next[4*q +: 4] = group_size - first_part;
+      end else begin
+        quarter_add_next[4*q +: 4] = 4'd0;
+      end
+    end
   end
 
   // writes to the banks
