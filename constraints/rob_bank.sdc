@@ -92,11 +92,15 @@ set_output_delay {*}$outside -min 0 [get_ports cand_*]
 ## scan
 
 # The top passes scan ports straight to its own pins, which carry half the
-# period outside, so the bank sees that share plus the longest top wire.
+# period outside, so the bank sees that share plus the top's wire. Each
+# bank's scan pins sit on the top edge nearest to it, and the longest such
+# wire runs from the south edge over a bank of the south row to its north
+# edge, about 110 um routed.
+set wire_scan 70
 if {$mode ne "shift"} {
-  set scan_budget [expr {0.5 * $core_period + $wire_east}]
+  set scan_budget [expr {0.5 * $core_period + $wire_scan}]
 } else {
-  set scan_budget [expr {0.5 * $shift_period + $wire_east}]
+  set scan_budget [expr {0.5 * $shift_period + $wire_scan}]
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
