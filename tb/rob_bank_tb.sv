@@ -301,8 +301,13 @@ module rob_bank_tb;
           expect_cycle.delete(i);
           break;
         end
-    end else if (in_reset && cycle >= check_from && cand_valid !== 2'b00) begin
-      fail(cycle, $sformatf("cand_valid %b while the bank is in reset", cand_valid));
+    end else if (in_reset && cycle >= check_from) begin
+      if (cand_valid !== 2'b00)
+        fail(cycle, $sformatf("cand_valid %b while the bank is in reset", cand_valid));
+      // the candidate registers reset too, even with no candidate in flight
+      if (cand_entry !== 12'h040 || cand_killed !== 2'b00 || cand_record !== '0)
+        fail(cycle, $sformatf("cand_entry %h, cand_killed %b, cand_record %h while the bank is in reset", cand_entry,
+                              cand_killed, cand_record));
     end
 
     if (trace)
@@ -656,6 +661,11 @@ module rob_bank_tb;
         idle(300);
         bank_reset(12, 1);
         idle(200);
+        drain();
+        // The drained bank still shows its last candidates with cand_valid
+        // low, and no select is pending when the reset arrives.
+        bank_reset(4, 1);
+        idle(30);
         drain();
       end
       default: begin

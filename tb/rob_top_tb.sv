@@ -1226,6 +1226,22 @@ module rob_top_tb;
     check_status("resolution of a free branch tag");
     clear_errors();
 
+    // A free tag's generation is not compared, so resolutions of free tags
+    // on every port, with both generations, set free_error alone.
+    for (int g = 0; g < 2; g++) begin
+      int port = 0;
+      for (int t = 0; t < TAGS && port < 4; t++)
+        if (model.tags[0][t].state == TAG_FREE && model.tags[1][t].state == TAG_FREE) begin
+          resolve_tag(0, t, g[0], port);
+          resolve_tag(1, t, g[0], port);
+          port++;
+        end
+      wait_cycles(1);
+    end
+    wait_cycles(3);
+    check_status("resolutions of free tags on every port");
+    clear_errors();
+
     // two ports resolve one tag in one cycle: taken once
     group = make_group(3, 8'h01, 8'h02);
     branch = group.ops[0];
@@ -1490,10 +1506,52 @@ module rob_top_tb;
     end
     clear_errors();
 
+    for (int port = 0; port < 4; port++)
+      sweep_port(port);
+
     start_traffic();
     full_groups = 0;
     kill_per_mille = 30;
     wait_cycles(400);
+  endtask
+
+  // Every tag of both kinds is resolved on one port while a group of eight,
+  // one operation in each bank, waits on it. The cluster itself fills the
+  // ports from port 0, so the higher ports see few tags without this.
+  task automatic sweep_port(int port);
+    rob_group group;
+    rob_group waiting [2];
+    rob_op held[$];
+    quiet(10);
+    $display("cycle %0d: every tag resolved on port %0d", cycle, port);
+    for (int half = 0; half < 2; half++) begin
+      // 24 of each kind on the first pass, then the other 8 once 8 are back
+      for (int round = 0; round < (half == 0 ? 6 : 2); round++) begin
+        group = make_group(8, 8'h55, 8'haa);
+        foreach (group.ops[i]) begin
+          group.ops[i].hold = 1;
+          held.push_back(group.ops[i]);
+        end
+        dispatch_reported(group);
+      end
+      waiting[half] = make_group(8, 8'h00, 8'h00);
+      dispatch(waiting[half]);
+      wait_cycles(3);
+      while (held.size() > (half == 0 ? 32 : 0)) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          resolve_now(held[0], port);
+          forget(held[0]);
+          held.pop_front();
+        end
+        wait_cycles(1);
+      end
+    end
+    wait_cycles(16);
+    for (int half = 0; half < 2; half++)
+      foreach (waiting[half].ops[i])
+        if (waiting[half].ops[i].free_cycle == NONE)
+          fail(cycle, $sformatf("port %0d sweep: op %0d in bank %0d was not freed after every tag was resolved", port,
+                                waiting[half].ops[i].seq, waiting[half].ops[i].entry / 64));
   endtask
 
   // credits: R8, zero credits, a full window, saturation, a stalled group across a kill
