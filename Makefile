@@ -102,9 +102,9 @@ early-top: $(EARLY_top)
 
 check: check-bank check-top
 check-bank:
-	signoff run signoff/rob_bank.toml --only lock,design,bench
+	signoff run signoff/rob_bank.toml --only lock,design,bench,mutants,coverage
 check-top:
-	signoff run signoff/rob_top.toml --only lock,design,bench
+	signoff run signoff/rob_top.toml --only lock,design,bench,mutants,coverage
 
 # The bank is signed off whole before the top, whose levels check needs it.
 signoff: all

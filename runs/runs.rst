@@ -28,3 +28,4 @@ Records
 * ``trial-synthesis.rst``: the bank's size and the choice of ``ENTRIES``
 * ``placement.rst``: the first placement of both levels
 * ``north-band.rst``: the height of the top's north band
+* ``mutants.rst``: the first mutant runs and the survivors
