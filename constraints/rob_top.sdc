@@ -132,11 +132,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_scan_in
 set_output_delay {*}$ring_outside -max $scan_ring $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
-# Scan enable and scan inputs are static in functional operation. The flow
-# leaves them free so that hold is repaired on the shift paths too, but
-# repairs no setup from them.
+# Scan enable is static in functional operation. The flow leaves it free,
+# so that hold is repaired on the shift paths too, but repairs no setup from
+# it. Scan inputs keep their setup, which sign-off times in the functional
+# mode against the same budget.
 if {$mode eq "flow"} {
-  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 

@@ -1,7 +1,11 @@
-# Layout: floorplan, power grid, scan and placement of the bank and the top
+# Layout of the bank and the top, from the synthesized netlists to GDS
 #
 # The stock flow runs from the synthesized netlists in build/LEVEL/synth.v,
-# in build/LEVEL/flow. OPENROAD_EXE names the router (tools' include).
+# in build/LEVEL/flow. OPENROAD_EXE names the router (tools' include). Each
+# stage saves its database, and a stage runs again only when the database
+# before it or its own settings are newer.
+
+include tools/layout.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_CORES ?= 4
@@ -14,10 +18,12 @@ TOP_LEFS := $(LAYOUT_CELL_LEFS) build/rob_bank/rob_bank.lef
 layout_work = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 layout_reports = $(call layout_work,$(1))/reports/asap7/$(1)/base
+layout_logs = $(call layout_work,$(1))/logs/asap7/$(1)/base
 
 # $(call layout_flow,LEVEL,TARGETS): the netlist and SDC go in as the flow's
 # own synthesis results, and -o keeps make from synthesizing again. With -o
-# the stages no longer follow their inputs' dates, so every stage is rerun.
+# the stages no longer follow their inputs' dates, so each target named here
+# runs.
 define layout_flow
 mkdir -p $(call layout_results,$(1))
 cp build/$(1)/synth.v $(call layout_results,$(1))/1_2_yosys.v
@@ -47,19 +53,40 @@ $(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/place_timing.tcl RU
   TIMING_PATHS=3)
 endef
 
-# $(call layout_bank_view,CORNER,FLOW_CORNER,LEF): one corner a session, from
-# the bank's SDC without its driving cells
-define layout_bank_view
-$(call layout_flow,rob_bank,run RUN_SCRIPT=$(CURDIR)/flow/rob_bank/views.tcl \
-  RUN_LOG_NAME_STEM=views_$(1) CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
-  VIEW_DATABASE=$(call layout_results,rob_bank)/3_place.odb \
-  VIEW_LIBERTY=$(CURDIR)/build/rob_bank/rob_bank_$(1).lib $(3))
+# $(call layout_report,LEVEL,STAGE): timing, clock tree, wiring and router
+# violations of a saved stage at both corners, into reports/.../STAGE.txt
+define layout_report
+$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=report_$(2) \
+  REPORT_STAGE=$(2) REPORT_FILE=$(call layout_reports,$(1))/$(2).txt)
 endef
 
-.PHONY: place-bank place-top pictures check-floorplan
+# $(call layout_route,LEVEL): detailed route and fill, then timing repair on
+# the routed database (flow/common/route_eco.tcl), which saves 5_route
+define layout_route
+$(call layout_flow,$(1),do-5_2_route do-5_3_fillcell)
+$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco)
+endef
 
-LAYOUT_GOALS += place-bank place-top pictures
-CI_GOALS += place-bank place-top check-floorplan
+# $(call layout_view,LEVEL,CORNER,FLOW_CORNER,SETTINGS): abstract and timing
+# view of the routed level and its parasitics, one corner a session, from
+# the level's SDC without its driving cells
+define layout_view
+$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+  RUN_LOG_NAME_STEM=views_$(2) CORNER=$(3) VIEW_CORNER=$(2) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(call layout_results,$(1))/6_final.odb \
+  VIEW_SPEF=$(call layout_results,$(1))/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/build/$(1)/$(1)_$(2).lib $(4))
+endef
+
+BANK_RESULTS := $(call layout_results,rob_bank)
+TOP_RESULTS := $(call layout_results,rob_top)
+
+.PHONY: place-bank place-top cts-bank cts-top grt-bank grt-top route-bank route-top \
+        final-bank final-top views-bank views-top handoff-bank handoff-top pictures check-floorplan \
+        check-layout check-layout-case
+
+LAYOUT_GOALS += handoff-bank handoff-top pictures
+CI_GOALS += place-bank place-top check-floorplan route-bank route-top check-layout check-layout-case
 
 # The early sign-off runs on the placed levels
 EARLY_bank := build/rob_bank/placed.def
@@ -67,23 +94,121 @@ EARLY_top := build/rob_top/placed.def
 build/rob_bank/placed.def: place-bank
 build/rob_top/placed.def: place-top
 
-place-bank: build/rob_bank/synth.v
+
+## bank
+
+BANK_SETTINGS := flow/rob_bank/config.mk tools/layout.mk constraints/rob_bank.sdc
+
+place-bank: $(BANK_RESULTS)/3_place.odb
+$(BANK_RESULTS)/3_place.odb: build/rob_bank/synth.v $(BANK_SETTINGS) \
+    $(wildcard flow/rob_bank/*.tcl) $(wildcard flow/common/scan_*.tcl) flow/common/tapcell.tcl \
+    flow/common/place_repair.tcl
 	$(call layout_flow,rob_bank,do-1_synth do-floorplan do-place)
 	$(call layout_def,rob_bank,2_floorplan,floorplan)
 	$(call layout_def,rob_bank,3_place,placed)
 	$(call layout_congestion,rob_bank)
 	$(call layout_timing,rob_bank)
-	$(call layout_bank_view,SS,WC,VIEW_LEF=$(CURDIR)/build/rob_bank/rob_bank.lef)
-	$(call layout_bank_view,TT,TC,)
-	$(call layout_bank_view,FF,BC,)
 
-# The top reads the bank's abstract and timing view
-place-top: build/rob_top/synth.v place-bank
+cts-bank: $(BANK_RESULTS)/4_cts.odb
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/common/cts_detach.tcl flow/common/cts_repair.tcl
+	$(call layout_flow,rob_bank,do-cts)
+	$(call layout_report,rob_bank,4_cts)
+
+grt-bank: $(BANK_RESULTS)/5_1_grt.odb
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+	$(call layout_flow,rob_bank,do-5_1_grt)
+	$(call layout_report,rob_bank,5_1_grt)
+
+route-bank: $(BANK_RESULTS)/5_route.odb
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb flow/common/route_eco.tcl $(ROUTED_REPAIR_TCL)
+	$(call layout_route,rob_bank)
+	$(call layout_report,rob_bank,5_route)
+
+# Fill, the final database, DEF and netlist with its parasitics, and the GDS.
+# The register files have no layout of their own, so the merge leaves them empty.
+final-bank: build/rob_bank/final.gds
+build/rob_bank/final.gds: $(BANK_RESULTS)/5_route.odb
+	$(call layout_flow,rob_bank,do-finish do-gds)
+	cp $(BANK_RESULTS)/6_final.def build/rob_bank/final.def
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+# Abstract and one timing view a corner, each in a session of its own
+views-bank: build/rob_bank/rob_bank_SS.lib
+build/rob_bank/rob_bank_SS.lib: build/rob_bank/final.gds flow/common/views.tcl
+	$(call layout_view,rob_bank,FF,BC,)
+	$(call layout_view,rob_bank,TT,TC,)
+	$(call layout_view,rob_bank,SS,WC,VIEW_LEF=$(CURDIR)/build/rob_bank/rob_bank.lef)
+
+# Hand-off set: GDS, abstract, timing views, netlist, parasitics, constraints
+handoff-bank: build/rob_bank/rob_bank_SS.lib
+	rm -rf build/handoff/rob_bank
+	mkdir -p build/handoff/rob_bank
+	cp build/rob_bank/final.gds build/handoff/rob_bank/rob_bank.gds
+	cp build/rob_bank/rob_bank.lef build/rob_bank/rob_bank_SS.lib build/rob_bank/rob_bank_TT.lib \
+	  build/rob_bank/rob_bank_FF.lib build/handoff/rob_bank/
+	cp $(BANK_RESULTS)/6_final.v build/handoff/rob_bank/rob_bank.v
+	cp $(BANK_RESULTS)/6_final.spef build/handoff/rob_bank/rob_bank.spef
+	cp constraints/rob_bank.sdc build/handoff/rob_bank/rob_bank.sdc
+	cd build/handoff/rob_bank && sha256sum * > SHA256SUMS
+
+
+## top
+
+TOP_SETTINGS := flow/rob_top/config.mk tools/layout.mk constraints/rob_top.sdc
+
+# The top reads the bank's abstract and timing views of the routed bank
+place-top: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: build/rob_top/synth.v $(TOP_SETTINGS) build/rob_bank/rob_bank_SS.lib \
+    $(wildcard flow/rob_top/*.tcl) $(wildcard flow/common/scan_*.tcl) flow/common/tapcell.tcl \
+    flow/common/place_repair.tcl
 	$(call layout_flow,rob_top,do-1_synth do-floorplan do-place)
 	$(call layout_def,rob_top,2_floorplan,floorplan)
 	$(call layout_def,rob_top,3_place,placed)
 	$(call layout_congestion,rob_top)
 	$(call layout_timing,rob_top)
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/cts_detach.tcl flow/common/cts_repair.tcl
+	$(call layout_flow,rob_top,do-cts)
+	$(call layout_report,rob_top,4_cts)
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call layout_flow,rob_top,do-5_1_grt)
+	$(call layout_report,rob_top,5_1_grt)
+
+route-top: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/common/route_eco.tcl $(ROUTED_REPAIR_TCL)
+	$(call layout_route,rob_top)
+	$(call layout_report,rob_top,5_route)
+
+final-top: build/rob_top/final.gds
+build/rob_top/final.gds: $(TOP_RESULTS)/5_route.odb build/rob_bank/final.gds
+	$(call layout_flow,rob_top,do-finish do-gds)
+	cp $(TOP_RESULTS)/6_final.def build/rob_top/final.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# The top's views read the bank's view of the same corner
+views-top: build/rob_top/rob_top_SS.lib
+build/rob_top/rob_top_SS.lib: build/rob_top/final.gds flow/common/views.tcl
+	$(call layout_view,rob_top,FF,BC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_FF.lib)
+	$(call layout_view,rob_top,TT,TC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_TT.lib)
+	$(call layout_view,rob_top,SS,WC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_SS.lib \
+	  VIEW_LEF=$(CURDIR)/build/rob_top/rob_top.lef)
+
+handoff-top: build/rob_top/rob_top_SS.lib
+	rm -rf build/handoff/rob_top
+	mkdir -p build/handoff/rob_top
+	cp build/rob_top/final.gds build/handoff/rob_top/rob_top.gds
+	cp build/rob_top/rob_top.lef build/rob_top/rob_top_SS.lib build/rob_top/rob_top_TT.lib \
+	  build/rob_top/rob_top_FF.lib build/handoff/rob_top/
+	cp $(TOP_RESULTS)/6_final.v build/handoff/rob_top/rob_top.v
+	cp $(TOP_RESULTS)/6_final.spef build/handoff/rob_top/rob_top.spef
+	cp constraints/rob_top.sdc build/handoff/rob_top/rob_top.sdc
+	cd build/handoff/rob_top && sha256sum * > SHA256SUMS
+
+
+## pictures and checks
 
 # $(call layout_picture,LEVEL,NAME,LEFS,GRID): the floorplan with its power
 # grid, the placement without
@@ -110,3 +235,17 @@ check-floorplan:
 	$(call layout_check,rob_bank,placed,placed,$(BANK_LEFS))
 	$(call layout_check,rob_top,floorplan,floorplan,$(TOP_LEFS))
 	$(call layout_check,rob_top,placed,placed,$(TOP_LEFS))
+
+# Each routed level against its stage report and the logs that read its
+# constraints: a fault fails CI unless signoff/pending lists it
+check-layout: route-bank route-top
+	tclsh scripts/check_layout.tcl rob_bank $(call layout_reports,rob_bank)/5_route.txt signoff/pending \
+	  $(call layout_logs,rob_bank)/4_1_cts.log
+	tclsh scripts/check_layout.tcl rob_top $(call layout_reports,rob_top)/5_route.txt signoff/pending \
+	  $(call layout_logs,rob_top)/4_1_cts.log
+
+# The same check on a report with every fault, which it must fail
+check-layout-case:
+	@if tclsh scripts/check_layout.tcl case_level tests/cases/check_layout_report.txt \
+	    tests/cases/check_layout_pending.txt tests/cases/check_layout.log; then \
+	  echo "check-layout passed a bad input"; exit 1; fi

@@ -26,18 +26,18 @@ name = ["cand_*"]
 output_ns = [0, 0.24]
 
 # Scan ports go straight to the top's pins: half the period there, plus the
-# longest top wire
+# wire from the bank's scan pins to the nearest top edge (70 ps)
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0, 0.70]
-output_ns = [0, 0.70]
+input_ns = [0, 0.48]
+output_ns = [0, 0.48]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0, 5.29]
-output_ns = [0, 5.29]
+input_ns = [0, 5.07]
+output_ns = [0, 5.07]
 
 # The kit's model of the register file has other ports, so the project's own
 # model stands in for it. Its Liberty view is typical only.

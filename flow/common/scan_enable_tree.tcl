@@ -3,8 +3,7 @@
 # The loads are cut along the longer side, in proportion to the buffers each
 # part needs, until each group is small enough for one buffer at its centre.
 # The buffer inputs are then grouped the same way, level by level, and one
-# root buffer next to the port drives the last level. The tree is kept from
-# later repair.
+# root buffer next to the port drives the last level.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -39,7 +38,7 @@ proc tree_load { iterm } {
 proc tree_buffer { master name net group x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block "${name}_out"]
   foreach load $group {
     [lindex $load 0] connect $out
   }
@@ -115,7 +114,12 @@ set x [expr { min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), 
 set y [expr { min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax]) }]
 lappend buffers [tree_buffer $buffer_master scan_en_tree_root $net $loads $x $y]
 
+# Only the leaf level is kept from repair. The upper levels span hundreds of
+# microns at the top, and repair must be free to put repeaters on them.
 foreach buffer $buffers {
+  if { ![string match "scan_en_tree_0_*" [$buffer getName]] } {
+    continue
+  }
   set_dont_touch [get_cells [$buffer getName]]
   set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
 }

@@ -7,6 +7,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+if { $port_buffer_master == "NULL" } {
+  utl::error FLW 918 "scan stitch: no cell $::env(SCAN_PORT_BUFFER)"
+}
 set chain_limit 1500
 if { [info exists ::env(SCAN_CHAIN_LIMIT)] } {
   set chain_limit $::env(SCAN_CHAIN_LIMIT)
@@ -314,9 +318,31 @@ foreach root [lsort -unique $chain_clocks] {
     set old_net [$out_bterm getNet]
     $out_bterm disconnect
     if { $old_net != "NULL" } {
+      set old_name [$old_net getName]
       scan_sweep $old_net
+      # A constant that synthesis shared with other loads outlives the sweep
+      # under the port's name, which a netlist written from the DEF would
+      # join to the port again
+      set kept [$block findNet $old_name]
+      if { $kept != "NULL" && [llength [$kept getBTerms]] == 0 } {
+        $kept rename "[regsub -all {[^A-Za-z0-9]+} $old_name _]constant"
+      }
     }
-    $out_bterm connect $previous
+    # A port buffer decouples the last flop's functional loads from the
+    # port. The chain's port is no constant only from here on, so the stock
+    # port buffering passed it by.
+    set port_name [regsub -all {[^A-Za-z0-9]+} [$out_bterm getName] _]
+    set buffer [odb::dbInst_create $block $port_buffer_master "${port_name}_buffer"]
+    set port_net [odb::dbNet_create $block "${port_name}_port"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out_bterm connect $port_net
+    set core [$block getCoreArea]
+    set box [$buffer getBBox]
+    set buffer_x [expr { max([$core xMin], min([$core xMax] - [$box getDX], [lindex $out_place 0])) }]
+    set buffer_y [expr { max([$core yMin], min([$core yMax] - [$box getDY], [lindex $out_place 1])) }]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
 
     utl::info FLW 916 [format "scan chain %d on %s: %d flops, %.0f um by Manhattan distance" \
       $index $root [llength $order] [expr { double($wire) / $dbu }]]

@@ -14,11 +14,22 @@ PROJECT_ROOT ?= $(abspath $(BANK_LAYOUT)/../..)
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/rob_bank/synth.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/rob_bank.sdc
 
-# Slow corner (SS, 0.63 V, 100 C) for placement and its timing
-export CORNER = WC
+# Slow corner (SS, 0.63 V, 100 C) for one-corner sessions; from placement
+# on, each session also loads the fast corner (FF, 0.77 V, 25 C), so that
+# hold is repaired there while setup is repaired at SS
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYOUT_SDC     = $(SDC_FILE)
 
 # The netlist mixes three thresholds; taps, ties and fill come from the first
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# Repair may size scan flops and change their threshold, so that each
+# chain's last flop meets its scan_out budget. The platform bars every scan
+# flop, and its own list would replace this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL*
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -70,9 +81,34 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_COMMON)/scan_insert.tcl
 export SCAN_CHAIN_LIMIT      = 1500
 export SCAN_EN_BUFFER        = BUFx4f_ASAP7_75t_R
 export SCAN_EN_FANOUT        = 24
+export SCAN_PORT_BUFFER      = BUFx4f_ASAP7_75t_SL
 
 # Setup repair after the stock slew and load repair
 export POST_RESIZE_TCL = $(LAYOUT_COMMON)/place_repair.tcl
+
+
+## clock tree
+
+# A tree of BUFx12f in LVT, estimated on M5 as it is routed, with 60 ps of
+# clock slew at SS. The SRAMs' clock pins are taken off for the tree builder,
+# and each SRAM then gets a copy of the nearest leaf buffer of the register
+# tree.
+export CLOCK_MAX_SLEW    = 60
+export CLOCK_WIRE_LAYER  = M5
+export CTS_BUF_LIST      = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_MACROS = fakeregfile_64x64
+export CTS_ARGS          = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) \
+                           -sink_clustering_enable -repair_clock_nets $(LAYOUT_TREE_OPTIONS)
+export PRE_CTS_TCL       = $(LAYOUT_COMMON)/cts_detach.tcl
+
+# Timing is repaired in the hook, once the constraints are read again with
+# the tree's mean arrival as the port reference. The 10 ps of hold margin
+# covers the 4 to 6 ps by which hold inside a block reads worse in flat
+# timing than alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LAYOUT_COMMON)/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
 
 
 ## routing
@@ -80,3 +116,15 @@ export POST_RESIZE_TCL = $(LAYOUT_COMMON)/place_repair.tcl
 # The bank owns M1 to M6; M7 and above belong to the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Repair at global route adds buffers, whose supply pins are joined here
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_COMMON)/supply_connect.tcl
+
+# On the routed database only misses are repaired: padding every end to the
+# 10 ps of the earlier stages there cost hundreds of buffers for nothing
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN  = 2
+
+# Filler cells only: decap cells placed after routing can break spacing to
+# the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -14,15 +14,27 @@ PROJECT_ROOT ?= $(abspath $(TOP_LAYOUT)/../..)
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/rob_top/synth.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/rob_top.sdc
 
-# Slow corner (SS, 0.63 V, 100 C) for placement and its timing
-export CORNER = WC
+# Slow corner (SS, 0.63 V, 100 C) for one-corner sessions; from placement
+# on, each session also loads the fast corner (FF, 0.77 V, 25 C), so that
+# hold is repaired there while setup is repaired at SS
+export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
+export LAYOUT_SDC   = $(SDC_FILE)
 
-# The banks come as the placed bank's abstract and slow-corner timing view
+# Repair may size scan flops and change their threshold. The platform bars
+# every scan flop, and its own list would replace this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL*
+
+# The banks come as the routed bank's abstract, timing view of each corner
+# and GDS. The register files inside the bank have no layout of their own.
 BANK_VIEWS := $(PROJECT_ROOT)/build/rob_bank
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/rob_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/rob_bank_SS.lib
-export GDS_ALLOW_EMPTY = rob_bank
+export ADDITIONAL_GDS  = $(BANK_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/rob_bank_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/rob_bank_FF.lib
 
 
 ## floorplan
@@ -30,16 +42,17 @@ export GDS_ALLOW_EMPTY = rob_bank
 # Outline (derivation in the floorplan document): the 62.100 x 92.880 um
 # bank die in four columns and two rows, channels of at most 12 um, an 8 um
 # ring strip on the west, a 20 um resolution strip on the east, a 10 um
-# load-store band on the south and a 38 um band on the north for dispatch,
-# tags and the merge, sized from global-route congestion. Bank origins snap
+# load-store band on the south and a 60 um band on the north for dispatch,
+# tags and the merge, sized from global-route congestion (a 50 um band left
+# 5,404 tracks of overflow, 60 um left 209). Bank origins snap
 # to the M5 track in x (0.048 um) and the M6 track in y (0.064 um), which
 # gives 11.964 um channels across and 11.952 um between the rows:
 #   width  8.016 + 4 x 62.100 + 3 x 11.964 + 20.028 = 312.336 um
-#   height 10.048 + 2 x 92.880 + 11.952 + 37.940    = 245.700 um
+#   height 10.048 + 2 x 92.880 + 11.952 + 60.080    = 267.840 um
 # The core keeps 4 sites and one row off each die edge and is whole sites
-# and rows: 5,776 sites by 908 rows.
-export DIE_AREA  = 0 0 312.336 245.700
-export CORE_AREA = 0.216 0.270 312.120 245.430
+# and rows: 5,776 sites by 990 rows.
+export DIE_AREA  = 0 0 312.336 267.840
+export CORE_AREA = 0.216 0.270 312.120 267.570
 export TOP_WEST_STRIP = 8.0
 export TOP_SOUTH_BAND = 10.0
 export TOP_CHANNEL    = 12.0
@@ -50,6 +63,10 @@ export POST_FLOORPLAN_TCL  = $(LAYOUT_COMMON)/scan_swap.tcl
 export SCAN_EXCLUDE_INSTS  = u_core_reset.* u_ring_reset.* u_ring.u_*_reset_*.* u_ring.u_sync_*
 
 export MACRO_PLACEMENT_TCL = $(TOP_LAYOUT)/macro_place.tcl
+# No halo: the platform's 10 um soft blockages round each bank closed the
+# band's lowest 10 um, the channels and both strips. macro_place.tcl blocks
+# exactly the channels and strips instead.
+export MACRO_PLACE_HALO = 0 0
 
 # Pins follow the banks, since each bank's scan ports sit by the bank
 export PIN_LAYER_NORTH_SOUTH = M5
@@ -76,12 +93,48 @@ export SCAN_CHAIN_LIMIT      = 1500
 export SCAN_CHAIN_CLOCKS     = clk clk clk clk clk clk ring_clk
 export SCAN_EN_BUFFER        = BUFx4f_ASAP7_75t_R
 export SCAN_EN_FANOUT        = 24
+export SCAN_PORT_BUFFER      = BUFx4f_ASAP7_75t_SL
 
 # Setup repair after the stock slew and load repair
 export POST_RESIZE_TCL = $(LAYOUT_COMMON)/place_repair.tcl
+
+
+## clock tree
+
+# A tree of BUFx12f in LVT from the north-edge clock port, estimated on M5.
+# The banks' clock pins are sinks whose insertion delay the tree builder
+# takes from their timing views (max_clock_tree_path), so the bank
+# registers are balanced against the top's own.
+export CLOCK_MAX_SLEW   = 60
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_L
+export CTS_ARGS         = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) \
+                          -sink_clustering_enable -repair_clock_nets $(LAYOUT_TREE_OPTIONS)
+export PRE_CTS_TCL      = $(LAYOUT_COMMON)/cts_detach.tcl
+
+# Timing is repaired in the hook, once the constraints are read again with
+# the tree's mean arrival as the port reference. Extraction read the top's
+# setup about 25 ps worse than the global-route estimate, so repair keeps
+# 40 ps in hand until routing.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LAYOUT_COMMON)/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 40
+export HOLD_SLACK_MARGIN      = 10
 
 
 ## routing
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Repair at global route adds buffers, whose supply pins are joined here
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_COMMON)/supply_connect.tcl
+
+# On the routed database only misses are repaired: padding every end to the
+# 10 ps of the earlier stages there cost hundreds of buffers for nothing
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN  = 2
+
+# Filler cells only: decap cells placed after routing can break spacing to
+# the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

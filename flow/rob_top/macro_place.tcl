@@ -48,3 +48,28 @@ utl::info FLW 951 [format "top macros: channels %.3f um across and %.3f um betwe
   [expr { double($x_pitch - [$master getWidth]) / $dbu }] \
   [expr { double($y_pitch - [$master getHeight]) / $dbu }]]
 
+
+# Soft blockages keep the global placer out of the channels, the south
+# band, the west strip and the east strip beside the banks, while repair may
+# still buffer there. The strips and the south band hold too little logic to
+# draw the placer, and left open they took most of the merge, which they
+# cannot route. The east strip stays open for 40 um below the band, next to
+# the resolution pins.
+set core [$block getCoreArea]
+set array_east [expr { $x_first + 3 * $x_pitch + [$master getWidth] }]
+set array_north [expr { $y_first + $y_pitch + [$master getHeight] }]
+set row_channel [expr { $y_first + [$master getHeight] }]
+set east_open [expr { $array_north - round(40.0 * $dbu) }]
+set boxes [list \
+  [list [$core xMin] [$core yMin] [$core xMax] $y_first] \
+  [list [$core xMin] $y_first $x_first $array_north] \
+  [list $array_east $y_first [$core xMax] $east_open] \
+  [list $x_first $row_channel $array_east [expr { $y_first + $y_pitch }]]]
+for { set column 0 } { $column < 3 } { incr column } {
+  set x [expr { $x_first + $column * $x_pitch + [$master getWidth] }]
+  lappend boxes [list $x $y_first [expr { $x + $x_pitch - [$master getWidth] }] $array_north]
+}
+foreach box $boxes {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
