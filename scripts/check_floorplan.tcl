@@ -529,21 +529,20 @@ if { $stage == "placed" } {
   while { [llength $pending] > 0 } {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set loads 0
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
-      incr loads
       set inst [$iterm getInst]
       if { [regexp {^BUF} [[$inst getMaster] getName]] } {
         lappend pending [[$inst findITerm Y] getNet]
       } else {
         incr enables
+        # an enable pin straight on the port has no buffer ahead of it
+        if { $net == $port_net } {
+          set bare 1
+        }
       }
-    }
-    if { $net == $port_net && $loads > 1 } {
-      set bare 1
     }
   }
   set expected 0

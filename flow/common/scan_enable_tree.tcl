@@ -114,10 +114,13 @@ set x [expr { min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), 
 set y [expr { min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax]) }]
 lappend buffers [tree_buffer $buffer_master scan_en_tree_root $net $loads $x $y]
 
-# Only the leaf level is kept from repair. The upper levels span hundreds of
-# microns at the top, and repair must be free to put repeaters on them.
+# Where SCAN_EN_KEEP_LEAVES is 1, the leaf level is kept from repair. The
+# upper levels span hundreds of microns at the top, and repair must be free
+# to put repeaters on them, as on the top's leaves, whose groups mix bank
+# pins with registers of the band.
+set keep_leaves [expr { [info exists ::env(SCAN_EN_KEEP_LEAVES)] && $::env(SCAN_EN_KEEP_LEAVES) }]
 foreach buffer $buffers {
-  if { ![string match "scan_en_tree_0_*" [$buffer getName]] } {
+  if { !$keep_leaves || ![string match "scan_en_tree_0_*" [$buffer getName]] } {
     continue
   }
   set_dont_touch [get_cells [$buffer getName]]

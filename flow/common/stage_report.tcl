@@ -77,6 +77,19 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+## slew and load limits
+
+with_output_to_variable text {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set limit_violations 0
+foreach line [split $text \n] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    incr limit_violations
+  }
+}
+figure slew_load_violations $limit_violations
+
 ## constraints
 
 with_output_to_variable text {

@@ -82,6 +82,7 @@ export SCAN_CHAIN_LIMIT      = 1500
 export SCAN_EN_BUFFER        = BUFx4f_ASAP7_75t_R
 export SCAN_EN_FANOUT        = 24
 export SCAN_PORT_BUFFER      = BUFx4f_ASAP7_75t_SL
+export SCAN_EN_KEEP_LEAVES   = 1
 
 # Setup repair after the stock slew and load repair
 export POST_RESIZE_TCL = $(LAYOUT_COMMON)/place_repair.tcl
