@@ -32,3 +32,14 @@ set banks [get_cells -filter "ref_name == rob_bank" *]
 foreach bank $banks {
   read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
 }
+
+# Port budgets count from the mean clock arrival at the registers, as at
+# sign-off, so once the tree is built the constraints are read again with
+# the arrivals known.
+if { $::env(FLAT_CLOCKS) == "propagated" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+  set_propagated_clock [all_clocks]
+}
