@@ -16,7 +16,13 @@ ci                    237caa0   rob_top   synthesis       +1 (1)   n/a       n/a
 ci                    237caa0   rob_bank  placement       -5.9     -11.7     n/r    2         n/r    3,329 (58.5%)
 ci                    237caa0   rob_top   placement       0.0      0.0       n/r    48,250    n/r    57,514 (75.4%)
 band-r5               237caa0   rob_top   placement       0.0      0.0       n/r    209       n/r    (60 um band)
+full-pass             f7be74e   rob_bank  detailed route  +62.4    0.0       +9.2   2         0      2,968
+full-pass             f7be74e   rob_top   detailed route  -8.2     -8.2      +9.0   161       0      12,098
+signoff               f7be74e   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
+signoff               f7be74e   rob_top   whole sign-off  -8.9     -8.9      n/r    n/a       n/r    12,098
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
+
+Hold is at FF. The top's routed area is its own cells, taps included.
 
 (1) Synthesis' own estimate for the 800 ps RTL clock, with wires estimated
 from fan-out; not a layout figure. n/r: not run at that stage. n/a: does not
@@ -29,3 +35,4 @@ Records
 * ``placement.rst``: the first placement of both levels
 * ``north-band.rst``: the height of the top's north band
 * ``mutants.rst``: the first mutant runs and the survivors
+* ``first-full-pass.rst``: clock trees, routing and the first whole sign-off runs
