@@ -59,9 +59,9 @@ names the runs only. Their results are kept with the runs.
      - serious
      - The bank has its own self-checking testbench at its ports, driven
        from the reference model.
-     - ``rob_bank_tb`` itself, and the bank's full sign-off run with
-       gate-level simulation and power from ``+test=workload`` (not run
-       yet).
+     - ``rob_bank_tb`` itself, and the bank's whole sign-off run, whose
+       gate-level simulation and power from ``+test=workload`` completed
+       and passed (first full pass, commit f7be74e).
    * - R5
      - A released tag stayed in the per-tag masks, so a kill of its next
        owner freed an older, unresolved branch's tag.
@@ -167,11 +167,13 @@ names the runs only. Their results are kept with the runs.
        so both levels would pass 1.5% while the real drops add to more
        than 3%.
      - serious
-     - No change needed. The top's analysis loads each bank instance with
-       the total power of that bank's own sign-off, its SRAMs' 2 mW each
-       included. This is the sign-off command's default for a hardened
-       block, which the top's sign-off configuration relies on.
-     - The top's full sign-off run. Not run yet.
+     - The top's analysis loads each bank instance with the total power
+       of that bank's own whole sign-off run (24.6 mW, its SRAMs' share
+       included), stated as ``macro_mw.rob_bank`` in the top's sign-off
+       configuration. The first top run took the banks' power from their
+       Liberty views alone, because the bank had no passing run yet.
+     - The top's next whole sign-off run. The first one (commit f7be74e)
+       passed IR without the banks' load, so it does not cover the case.
    * - P1
      - Validation read the registered tag state, which lags the broadcast by
        a cycle. A repeated resolution of a tag in the next cycle was taken

@@ -63,3 +63,10 @@ reason = "request, acknowledge and reset-confirmation levels of the ring handsha
 scheme = "qualified"
 from = ["u_ring.config_data*", "u_ring.status_core*"]
 reason = "held while its request or acknowledge is raised, and loaded only behind the synchronized handshake"
+
+# Each bank instance draws its own whole sign-off run's power at the
+# workload (24.6 mW, of which 17.2 mW in its two SRAMs, run of 2026-12-20 on
+# commit f7be74e), so the top's straps carry the banks' current as well as
+# its own cells'.
+[power]
+macro_mw.rob_bank = 24.6
