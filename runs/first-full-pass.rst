@@ -71,6 +71,33 @@ The top's whole run failed two checks of its own:
 ``levels`` waits for a passing bank run on the same GDS, and ``record``
 for a whole top run with ``--record``, which takes about an hour here.
 
+Own checks
+----------
+
+``make checks CHECK_STAGE=final`` ran on the routed levels of the same
+layouts (after commit d33f684, which reads the constraints again once the
+tree is built):
+
+================  ==========================================================
+Check             Result
+================  ==========================================================
+check-targets     pass: bank core 61.668 x 92.340 um (1.497:1), 56.2% at the
+                  floorplan; channels at most 11.964 um; SLVT 0.5% (bank)
+                  and 24.4% (top); top layer M6 and M7
+scan-shift        pass: 31 chains through the top, 1,381 or 1,382 flops a
+                  bank chain, 1,277 or 1,278 a top chain on clk, 56 on
+                  ring_clk; 40,875 flops in all
+xprop             pass: every control output of both levels known on all
+                  400 idle cycles after reset
+flat-timing       fail: func SS setup -7.6 ps (the top's one endpoint),
+                  hold +21.5 ps at SS and +9.0 ps at FF
+clock-report      pass: banks' registers within 3.5 ps of the top's mean
+================  ==========================================================
+
+Each check was seen to fail on a bad input in ``tests/cases`` (``make
+checks-cases``). The top's SLVT share of 24.4% meets the specification's
+25% but not the plan's 15%, which was meant to leave room for the ECO.
+
 Not run
 -------
 
