@@ -183,8 +183,8 @@ names the runs only. Their results are kept with the runs.
      - Validation reads the tag state as it will be once the previous
        broadcast's copy is applied, so the repeat is a resolution of a free
        tag.
-     - Pipeline model (seeded fault 1 found), and a planned top
-       ``+test=tags`` case that repeats a resolution in the next cycle.
+     - Pipeline model (seeded fault 1 found), and top
+       ``+test=tags``, which repeats a resolution in the next cycle.
    * - P2
      - One generation bit tells a stale resolution from the tag's next
        owner only. A cancelled load whose data return is still resolved
@@ -205,8 +205,8 @@ names the runs only. Their results are kept with the runs.
      - serious
      - The dispatch stage captures exactly the tags that are new or live
        once the copy is applied, kill included.
-     - Pipeline model (seeded fault 3 found), and a planned top
-       ``+test=tags`` case.
+     - Pipeline model (seeded fault 3 found), and top
+       ``+test=tags``.
    * - P4
      - A tag that turned live only when shown on ``res_alloc_*`` could be
        freed instead of drained by a kill in the cycle before, and its
@@ -214,23 +214,23 @@ names the runs only. Their results are kept with the runs.
      - serious
      - A tag turns live when its report register is loaded, a cycle before
        it is shown.
-     - Pipeline model (seeded fault 5 found), and a planned top
-       ``+test=tags`` case.
+     - Pipeline model (seeded fault 5 found), and top
+       ``+test=tags``.
    * - P5
      - A report stage that took its killed flags from the current
        validation reported a group as killed by a kill of a later cycle.
      - serious
      - The killed flags come from the top's copy of the broadcast.
-     - Pipeline model (seeded fault 6 found), and a planned top
-       ``+test=tags`` case.
+     - Pipeline model (seeded fault 6 found), and top
+       ``+test=tags``.
    * - P6
      - A kill that took its freed set from the per-tag masks at validation
        missed a tag allocated in that same cycle, which then leaked.
      - serious
      - The freed set is taken from the registered per-tag masks when the
        copy is applied.
-     - Pipeline model (seeded fault 7 found), and a planned top
-       ``+test=tags`` case.
+     - Pipeline model (seeded fault 7 found), and top
+       ``+test=tags``.
 
 Protocol models
 ---------------

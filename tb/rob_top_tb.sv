@@ -947,6 +947,32 @@ module rob_top_tb;
     op.due = cycle + 1 + delay;
   endfunction
 
+  // Accepts EARLIER (if any) in the cycle before the kill of BRANCH at the port,
+  // and WITH_KILL (if any) in the kill's own cycle.
+  task automatic kill_around(rob_op branch, rob_group earlier, rob_group with_kill, string what);
+    int earlier_cycle = NONE;
+    if (earlier != null) begin
+      dispatch(earlier);
+      earlier_cycle = earlier.ops[0].accept_cycle;
+    end
+    if (with_kill != null) begin
+      rename_queue.push_back(with_kill);
+      kill_with_accept = 1;
+    end
+    kill_now(branch, branch.gen);
+    forget(branch);
+    if (with_kill != null)
+      wait_accepted(with_kill, 40);
+    else
+      wait_cycles(1);
+    if (earlier != null && last_kill_cycle != earlier_cycle + 1)
+      fail(cycle, $sformatf("%s: group accepted in cycle %0d, kill at the port in %0d", what, earlier_cycle,
+                            last_kill_cycle));
+    if (with_kill != null && with_kill.ops[0].accept_cycle != last_kill_cycle)
+      fail(cycle, $sformatf("%s: group accepted in cycle %0d, kill at the port in %0d", what,
+                            with_kill.ops[0].accept_cycle, last_kill_cycle));
+  endtask
+
   task automatic quiet(int cycles);
     auto_dispatch = 0;
     wait_cycles(cycles);
@@ -1189,7 +1215,7 @@ module rob_top_tb;
     wait_cycles(300);
   endtask
 
-  // tags: the outcome table, R5, R6 and generation aliasing
+  // tags: the outcome table, R5, R6, generation aliasing and the protocol models' cases
 
   task automatic run_tags();
     rob_group group;
@@ -1453,6 +1479,198 @@ module rob_top_tb;
         forget(other);
         wait_cycles(14);
       end
+    end
+
+    // P1: a resolution repeated in the next cycle is one of a free tag
+    begin
+      rob_group first_group = make_group(2, 8'h01, 8'h00);
+      rob_group followers[$];
+      rob_op reuse = null;
+      int resolved_at;
+      quiet(4);
+      clear_errors();
+      branch = first_group.ops[0];
+      branch.hold = 1;
+      dispatch_reported(first_group);
+      wait_cycles(2);
+      resolve_now(branch, 0);
+      forget(branch);
+      wait_cycles(1);
+      resolved_at = injected_at;
+      resolve_tag(0, branch.tag, branch.gen, 1);
+      // held branches from the repeat's cycle on, so that one of them gets the tag at its first reuse
+      for (int round = 0; round < 4; round++) begin
+        group = make_group(8, 8'h55, 8'h00);
+        foreach (group.ops[i])
+          group.ops[i].hold = group.ops[i].is_branch;
+        followers.push_back(group);
+        rename_queue.push_back(group);
+      end
+      wait_cycles(16);
+      foreach (followers[round])
+        foreach (followers[round].ops[i])
+          if (followers[round].ops[i].is_branch && followers[round].ops[i].tag == branch.tag && reuse == null)
+            reuse = followers[round].ops[i];
+      if (reuse == null) begin
+        fail(cycle, $sformatf("P1: branch tag %0d, resolved in cycle %0d, was not allocated again in the 4 groups after it",
+                              branch.tag, resolved_at));
+      end else begin
+        $display("cycle %0d: P1 tag %0d resolved in cycle %0d, repeated in %0d, given to op %0d accepted in %0d", cycle,
+                 branch.tag, resolved_at, resolved_at + 1, reuse.seq, reuse.accept_cycle);
+        // every other follower resolves, so the operations behind the reused tag wait on it alone
+        foreach (followers[round])
+          foreach (followers[round].ops[i])
+            if (followers[round].ops[i].is_branch && followers[round].ops[i] != reuse)
+              release_op(followers[round].ops[i], pick(0, 3));
+        wait_cycles(20);
+        foreach (followers[round])
+          foreach (followers[round].ops[i])
+            if (followers[round].ops[i].seq > reuse.seq && followers[round].ops[i].free_cycle != NONE)
+              fail(cycle, $sformatf("P1: op %0d freed while branch %0d, which reused the repeated tag, is unresolved",
+                                    followers[round].ops[i].seq, reuse.seq));
+        resolve_now(reuse, 2);
+        forget(reuse);
+        wait_cycles(16);
+        foreach (followers[round])
+          foreach (followers[round].ops[i])
+            if (followers[round].ops[i].free_cycle == NONE)
+              fail(cycle, $sformatf("P1: op %0d not freed after the reused tag resolved", followers[round].ops[i].seq));
+      end
+      check_status("P1 resolution repeated in the next cycle");
+      clear_errors();
+    end
+
+    // P3: an operation staged as the copy's kill frees a tag of the kill's own cycle does not carry that tag
+    begin
+      rob_group head = make_group(2, 8'h02, 8'h01);
+      rob_group victim = make_group(1, 8'h00, 8'h01);
+      rob_group next_group = make_group(2, 8'h00, 8'h00);
+      load = head.ops[0];
+      branch = head.ops[1];
+      load.hold = 1;
+      branch.hold = 1;
+      quiet(4);
+      dispatch_reported(head);
+      wait_cycles(2);
+      kill_around(branch, null, victim, "P3");
+      rename_queue.push_back(next_group);
+      wait_accepted(next_group, 40);
+      if (next_group.ops[0].accept_cycle != last_kill_cycle + 1)
+        fail(cycle, $sformatf("P3: operation accepted in cycle %0d, kill at the port in %0d", next_group.ops[0].accept_cycle,
+                              last_kill_cycle));
+      wait_cycles(16);
+      if (next_group.ops[0].free_cycle != NONE || next_group.ops[0].killed)
+        fail(cycle, "P3: the operation after the kill was freed or killed while the older load is unresolved");
+      resolve_now(load, 1);
+      forget(load);
+      wait_cycles(16);
+      foreach (next_group.ops[i])
+        if (next_group.ops[i].free_cycle == NONE)
+          fail(cycle, $sformatf("P3: op %0d, accepted the cycle after the kill, not freed once its load resolved (it holds the killed load's tag %0d)",
+                                next_group.ops[i].seq, victim.ops[0].tag));
+      check_status("P3 operation staged as the kill frees a tag");
+    end
+
+    // P4: a branch accepted the cycle before a kill of an older branch is reported live and drains
+    begin
+      rob_group head = make_group(1, 8'h01, 8'h00);
+      rob_group earlier = make_group(3, 8'h02, 8'h00);
+      rob_op younger = earlier.ops[1];
+      branch = head.ops[0];
+      branch.hold = 1;
+      younger.hold = 1;
+      quiet(4);
+      dispatch_reported(head);
+      wait_cycles(2);
+      kill_around(branch, earlier, null, "P4");
+      wait_cycles(6);
+      if (!younger.reported || !younger.killed || younger.kill_cycle == younger.accept_cycle)
+        fail(cycle, "P4: the branch was not reported as a killed operation of an earlier cycle");
+      if (!younger.tag_draining || model.tags[0][younger.tag].state != TAG_DRAINING)
+        fail(cycle, "P4: the branch's tag is not draining in the model");
+      resolve_now(younger, 3);
+      forget(younger);
+      wait_cycles(4);
+      // the return must set no error, so wait for a STATUS renewal before reading it
+      ring_wait(12);
+      check_status("P4 return of a tag reported the cycle before the kill applied");
+    end
+
+    // P5: only the group of the kill's own port cycle is reported killed
+    begin
+      rob_group head = make_group(1, 8'h01, 8'h00);
+      rob_group earlier = make_group(4, 8'h02, 8'h04);
+      rob_group with_kill = make_group(4, 8'h02, 8'h04);
+      branch = head.ops[0];
+      branch.hold = 1;
+      earlier.ops[1].hold = 1;
+      earlier.ops[2].hold = 1;
+      quiet(4);
+      dispatch_reported(head);
+      wait_cycles(2);
+      kill_around(branch, earlier, with_kill, "P5");
+      wait_cycles(6);
+      // res_alloc_killed itself is compared slot by slot when the reports arrive
+      foreach (earlier.ops[i])
+        if (!earlier.ops[i].reported && (earlier.ops[i].is_branch || earlier.ops[i].is_load))
+          fail(cycle, $sformatf("P5: slot %0d of the group before the kill was not reported live", i));
+      foreach (with_kill.ops[i])
+        if (!with_kill.ops[i].killed || with_kill.ops[i].kill_cycle != with_kill.ops[i].accept_cycle)
+          fail(cycle, $sformatf("P5: slot %0d of the kill's own group not killed in its acceptance cycle", i));
+      resolve_now(earlier.ops[1], 0);
+      resolve_now(earlier.ops[2], 1);
+      forget(earlier.ops[1]);
+      forget(earlier.ops[2]);
+      wait_cycles(16);
+      foreach (earlier.ops[i])
+        if (earlier.ops[i].free_cycle == NONE)
+          fail(cycle, $sformatf("P5: op %0d of the group before the kill not freed", earlier.ops[i].seq));
+      foreach (with_kill.ops[i])
+        if (with_kill.ops[i].free_cycle == NONE)
+          fail(cycle, $sformatf("P5: op %0d of the kill's own group not freed", with_kill.ops[i].seq));
+      ring_wait(12);
+      check_status("P5 groups either side of the kill");
+    end
+
+    // P6: a branch of the kill's own cycle is freed at once and its tag does not leak
+    begin
+      rob_group head = make_group(1, 8'h01, 8'h00);
+      rob_group with_kill = make_group(3, 8'h02, 8'h00);
+      rob_group held_groups[$];
+      int held_count = 0;
+      branch = head.ops[0];
+      branch.hold = 1;
+      quiet(4);
+      dispatch_reported(head);
+      wait_cycles(2);
+      kill_around(branch, null, with_kill, "P6");
+      wait_cycles(6);
+      if (!with_kill.ops[1].killed || with_kill.ops[1].kill_cycle != with_kill.ops[1].accept_cycle)
+        fail(cycle, "P6: the branch of the kill's cycle was not killed in its acceptance cycle");
+      drain(600);
+      // all 32 branch tags again, none of them returned by the cluster in between
+      for (int round = 0; round < 4; round++) begin
+        group = make_group(8, 8'hff, 8'h00);
+        foreach (group.ops[i])
+          group.ops[i].hold = 1;
+        held_groups.push_back(group);
+        rename_queue.push_back(group);
+      end
+      wait_cycles(60);
+      foreach (held_groups[round])
+        foreach (held_groups[round].ops[i])
+          held_count += held_groups[round].ops[i].reported;
+      $display("cycle %0d: P6 tag %0d killed at acceptance; after the drain %0d branches hold tags, %0d groups waiting",
+               cycle, with_kill.ops[1].tag, held_count, rename_queue.size());
+      if (held_count != TAGS)
+        fail(cycle, $sformatf("P6: %0d branch tags allocatable after the drain, expected %0d", held_count, TAGS));
+      rename_queue.delete();
+      foreach (held_groups[round])
+        foreach (held_groups[round].ops[i])
+          if (held_groups[round].ops[i].reported)
+            release_op(held_groups[round].ops[i], pick(0, 6));
+      wait_cycles(40);
+      check_status("P6 branch of the kill's own cycle");
     end
 
     // all tags in use: disp_ready stays low
