@@ -49,7 +49,12 @@ DRC                        0 (19,704 markers in rules that stock blocks
 mutants, coverage          100%, 100% of lines and branches
 =========================  ==========================
 
-Its first two whole runs failed only on their own configuration: the
+A third whole run, with the configuration corrected and the pending list
+holding only what fails, gave SIGNOFF PASS: 28 checks passed, and frozen,
+antenna (the kit has no antenna rules), rebuilt, levels, goals and faults
+had nothing to judge. Its figures are recorded in ``runs/signoff.csv``.
+
+The first two whole runs failed only on their own configuration: the
 scan ports' budget in the bank's sign-off file still held the broadcast
 wire (0.70 ns) after the SDC had taken the scan pins' own wire (0.49 ns),
 and the pending list still held rows from before layout. Nothing else

@@ -10,9 +10,11 @@ by a timing ECO.
 ![rob_top placed](doc/images/rob_top_placed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run in both modes at SS, TT and FF. The bank passes every
-check of its run; the top misses setup by 8.9 ps on one port path and has
-the open items listed below. The 1.25 GHz ECO has not started.
+a whole sign-off run in both modes at SS, TT and FF. The bank is signed off
+at 1.20 GHz: `signoff run signoff/rob_bank.toml` gave SIGNOFF PASS on the
+bank laid out from commit f7be74e, whose RTL and flow are unchanged since.
+The top misses setup by 8.9 ps on one port path and has the open items
+listed below. The 1.25 GHz ECO has not started.
 
 ## Targets
 
