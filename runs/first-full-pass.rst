@@ -73,6 +73,14 @@ The top's whole run failed two checks of its own:
   across the band. Commit ec0b769 lets repair buffer them at the top; no
   whole run has seen it yet.
 
+The layout of commit ec0b769, built by a clean ``make ci``, was then timed
+by ``signoff run signoff/rob_top.toml --only slack,electrical``. The slew at
+the banks' ``scan_en`` pins passes there. Setup at SS reads -23.3 ps on 31
+endpoints (125 ps in all), the worst from ``disp_branch[3]`` to
+``u_dispatch.disp_ready``, and the routed stage report of the same build
+-14.9 ps on 7. The ready logic behind the dispatch ports is the cause in
+every run, and the repair on the routed database does not close it.
+
 ``levels`` waits for a passing bank run on the same GDS, and ``record``
 for a whole top run with ``--record``, which takes about an hour here.
 

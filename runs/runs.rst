@@ -20,6 +20,8 @@ full-pass             f7be74e   rob_bank  detailed route  +62.4    0.0       +9.
 full-pass             f7be74e   rob_top   detailed route  -8.2     -8.2      +9.0   161       0      12,098
 signoff               f7be74e   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
 signoff               f7be74e   rob_top   whole sign-off  -8.9     -8.9      n/r    n/a       n/r    12,098
+ci                    ec0b769   rob_top   detailed route  -14.9    -26.4     +5.3   n/a       0      n/r
+slack-electrical      ec0b769   rob_top   sign-off STA    -23.3    -125      n/r    n/a       n/a    n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.

@@ -26,7 +26,7 @@ from commit 7ba5f6a, unless the row says otherwise. Slack is at SS, 0.63 V,
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.20 GHz (833.3 ps) | bank +69 ps; top -8.9 ps on one endpoint (missed) | whole sign-off runs |
+| Core clock | 1.20 GHz (833.3 ps) | bank +69 ps; top -23.3 ps on 31 endpoints (missed; -8.9 ps on one in the whole run of f7be74e's layout) | bank whole run; top `--only slack,electrical` on ec0b769's layout |
 | Core clock after the ECO | 1.25 GHz (800 ps) | not started | |
 | Hold | no violation, FF | bank +9.2 ps; top +9.0 ps | whole runs; top from its routed stage report |
 | Dispatch rate | at least 7,900 per 1,000 cycles | 8,000 | bench `workload` |
@@ -63,10 +63,12 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- top setup at SS: 8.9 ps on `disp_valid[6]` to `u_dispatch.disp_ready`
-  (the flat timing of both levels gives -7.6 ps on the same endpoint);
-- top slew on the banks' `scan_en` pins, fixed in the flow since commit
-  ec0b769 but not yet seen by a whole run;
+- top setup at SS: -23.3 ps on 31 endpoints, worst from the dispatch ports
+  to `u_dispatch.disp_ready`, on the layout of commit ec0b769 (the whole run
+  on the layout of f7be74e read -8.9 ps on one endpoint, and flat timing of
+  both levels -7.6 ps on the same one);
+- the top's slew on the banks' `scan_en` pins failed the whole run of
+  f7be74e's layout and passes on ec0b769's (`--only slack,electrical`);
 - the top's `levels` and `record` checks, which need the bank's passing run
   on the same GDS and a whole top run with `--record` (about an hour);
 - the 1.25 GHz ECO and its sign-off configurations.
