@@ -38,6 +38,7 @@
       "+test=latency",
       "+test=age",
       "+test=tags",
+      "+test=protocol",
       "+test=credits",
       "+test=core_reset",
       "+test=ring_reset",

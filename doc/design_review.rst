@@ -184,7 +184,7 @@ names the runs only. Their results are kept with the runs.
        broadcast's copy is applied, so the repeat is a resolution of a free
        tag.
      - Pipeline model (seeded fault 1 found), and top
-       ``+test=tags``, which repeats a resolution in the next cycle.
+       ``+test=protocol``, which repeats a resolution in the next cycle.
    * - P2
      - One generation bit tells a stale resolution from the tag's next
        owner only. A cancelled load whose data return is still resolved
@@ -206,7 +206,7 @@ names the runs only. Their results are kept with the runs.
      - The dispatch stage captures exactly the tags that are new or live
        once the copy is applied, kill included.
      - Pipeline model (seeded fault 3 found), and top
-       ``+test=tags``.
+       ``+test=protocol``.
    * - P4
      - A tag that turned live only when shown on ``res_alloc_*`` could be
        freed instead of drained by a kill in the cycle before, and its
@@ -215,14 +215,14 @@ names the runs only. Their results are kept with the runs.
      - A tag turns live when its report register is loaded, a cycle before
        it is shown.
      - Pipeline model (seeded fault 5 found), and top
-       ``+test=tags``.
+       ``+test=protocol``.
    * - P5
      - A report stage that took its killed flags from the current
        validation reported a group as killed by a kill of a later cycle.
      - serious
      - The killed flags come from the top's copy of the broadcast.
      - Pipeline model (seeded fault 6 found), and top
-       ``+test=tags``.
+       ``+test=protocol``.
    * - P6
      - A kill that took its freed set from the per-tag masks at validation
        missed a tag allocated in that same cycle, which then leaked.
@@ -230,7 +230,7 @@ names the runs only. Their results are kept with the runs.
      - The freed set is taken from the registered per-tag masks when the
        copy is applied.
      - Pipeline model (seeded fault 7 found), and top
-       ``+test=tags``.
+       ``+test=protocol``.
 
 Protocol models
 ---------------

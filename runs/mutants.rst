@@ -48,3 +48,10 @@ Survivors still standing at the top, each without a test yet:
 
 The top passes its bar with no spare, so the top's mutants are rerun after
 every RTL change.
+
+The protocol models' counterexamples first went into the tags run, which
+then no longer caught mutant 4 (a term of the thermometer-code count of fresh
+branch tags stuck at 1): the added cases changed the traffic that had caught
+it, and the top fell to 25 of 30. They now form a run of their own,
+``+test=protocol``, the tags run is as before, and the top catches 26 of 30
+again (19 of 20 in control logic), with 11 runs in the top bench.

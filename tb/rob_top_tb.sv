@@ -1215,7 +1215,7 @@ module rob_top_tb;
     wait_cycles(300);
   endtask
 
-  // tags: the outcome table, R5, R6, generation aliasing and the protocol models' cases
+  // tags: the outcome table, R5, R6 and generation aliasing
 
   task automatic run_tags();
     rob_group group;
@@ -1481,6 +1481,78 @@ module rob_top_tb;
       end
     end
 
+    // all tags in use: disp_ready stays low
+    begin
+      rob_op held[$];
+      int low_before;
+      for (int round = 0; round < 5; round++) begin
+        group = make_group(8, 8'hff, 8'h00);
+        foreach (group.ops[i]) begin
+          group.ops[i].hold = 1;
+          held.push_back(group.ops[i]);
+        end
+        rename_queue.push_back(group);
+      end
+      wait_cycles(60);
+      low_before = ready_low_cycles;
+      wait_cycles(30);
+      $display("cycle %0d: all branch tags in use: %0d branches held, %0d groups waiting, ready low %0d of 30 cycles",
+               cycle, model.outstanding_tags(0), rename_queue.size(), ready_low_cycles - low_before);
+      if (rename_queue.size() == 0)
+        fail(cycle, "all tags in use: every group was accepted");
+      foreach (held[i])
+        if (held[i].reported)
+          release_op(held[i], pick(0, 6));
+      wait_cycles(40);
+      foreach (held[i])
+        if (held[i].hold)
+          release_op(held[i], pick(0, 6));
+      wait_cycles(30);
+      held.delete();
+      for (int round = 0; round < 5; round++) begin
+        group = make_group(8, 8'h00, 8'hff);
+        foreach (group.ops[i]) begin
+          group.ops[i].hold = 1;
+          held.push_back(group.ops[i]);
+        end
+        rename_queue.push_back(group);
+      end
+      wait_cycles(60);
+      if (rename_queue.size() == 0)
+        fail(cycle, "all load tags in use: every group was accepted");
+      $display("cycle %0d: all load tags in use: %0d loads held", cycle, model.outstanding_tags(1));
+      foreach (held[i])
+        if (held[i].reported)
+          release_op(held[i], pick(0, 6));
+      wait_cycles(40);
+      foreach (held[i])
+        if (held[i].hold)
+          release_op(held[i], pick(0, 6));
+      wait_cycles(30);
+    end
+    clear_errors();
+
+    for (int port = 0; port < 4; port++)
+      sweep_port(port);
+
+    start_traffic();
+    full_groups = 0;
+    kill_per_mille = 30;
+    wait_cycles(400);
+  endtask
+
+  // protocol: the protocol models' counterexamples, each as a directed case
+  task automatic run_protocol();
+    rob_group group;
+    rob_op older;
+    rob_op branch;
+    rob_op load;
+    rob_op other;
+    int tag;
+    bit gen;
+    auto_dispatch = 0;
+    clear_errors();
+
     // P1: a resolution repeated in the next cycle is one of a free tag
     begin
       rob_group first_group = make_group(2, 8'h01, 8'h00);
@@ -1673,64 +1745,7 @@ module rob_top_tb;
       check_status("P6 branch of the kill's own cycle");
     end
 
-    // all tags in use: disp_ready stays low
-    begin
-      rob_op held[$];
-      int low_before;
-      for (int round = 0; round < 5; round++) begin
-        group = make_group(8, 8'hff, 8'h00);
-        foreach (group.ops[i]) begin
-          group.ops[i].hold = 1;
-          held.push_back(group.ops[i]);
-        end
-        rename_queue.push_back(group);
-      end
-      wait_cycles(60);
-      low_before = ready_low_cycles;
-      wait_cycles(30);
-      $display("cycle %0d: all branch tags in use: %0d branches held, %0d groups waiting, ready low %0d of 30 cycles",
-               cycle, model.outstanding_tags(0), rename_queue.size(), ready_low_cycles - low_before);
-      if (rename_queue.size() == 0)
-        fail(cycle, "all tags in use: every group was accepted");
-      foreach (held[i])
-        if (held[i].reported)
-          release_op(held[i], pick(0, 6));
-      wait_cycles(40);
-      foreach (held[i])
-        if (held[i].hold)
-          release_op(held[i], pick(0, 6));
-      wait_cycles(30);
-      held.delete();
-      for (int round = 0; round < 5; round++) begin
-        group = make_group(8, 8'h00, 8'hff);
-        foreach (group.ops[i]) begin
-          group.ops[i].hold = 1;
-          held.push_back(group.ops[i]);
-        end
-        rename_queue.push_back(group);
-      end
-      wait_cycles(60);
-      if (rename_queue.size() == 0)
-        fail(cycle, "all load tags in use: every group was accepted");
-      $display("cycle %0d: all load tags in use: %0d loads held", cycle, model.outstanding_tags(1));
-      foreach (held[i])
-        if (held[i].reported)
-          release_op(held[i], pick(0, 6));
-      wait_cycles(40);
-      foreach (held[i])
-        if (held[i].hold)
-          release_op(held[i], pick(0, 6));
-      wait_cycles(30);
-    end
     clear_errors();
-
-    for (int port = 0; port < 4; port++)
-      sweep_port(port);
-
-    start_traffic();
-    full_groups = 0;
-    kill_per_mille = 30;
-    wait_cycles(400);
   endtask
 
   // Every tag of both kinds is resolved on one port while a group of eight,
@@ -2160,6 +2175,7 @@ module rob_top_tb;
       "latency": run_latency();
       "age": run_age();
       "tags": run_tags();
+      "protocol": run_protocol();
       "credits": run_credits();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
