@@ -20,7 +20,7 @@ listed below. The 1.25 GHz ECO has not started.
 
 Figures come from the whole sign-off runs of 2026-12-20 on the layouts built
 from commit f7be74e (bank routed at 19:30, top at 19:47), and the benches
-from commit 7ba5f6a, unless the row says otherwise. Slack is at SS, 0.63 V,
+from commit f68d4b7, unless the row says otherwise. Slack is at SS, 0.63 V,
 100 C with 5% OCV and 25 ps of setup uncertainty; hold is at FF with 8 ps.
 [runs/runs.rst](runs/runs.rst) tables every run.
 
@@ -50,8 +50,8 @@ Closed:
 - the Murphi models of the tag protocol and the dispatch pipeline
   (`make -C model`);
 - the RTL of both levels, and RTL freeze (below);
-- the reference model and both self-checking testbenches, passing in
-  Verilator and in the simulator; coverage 100% of lines and branches at both
+- the reference model and both self-checking testbenches (top 11 runs, bank
+  7), passing in Verilator and in the simulator; coverage 100% of lines and branches at both
   levels, mutants 30 of 30 (bank) and 26 of 30 (top);
 - synthesis, floorplan, scan, clock tree, routing, fill and GDS of both
   levels, the bank's views and the hand-off sets (`make handoff-bank
