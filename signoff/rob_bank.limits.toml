@@ -38,3 +38,10 @@ uncertainty_ns = [0.008, 0.025]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Outline fixed at RTL freeze: the 56% utilization outline at 1.5:1,
+# die 62.100 x 92.880 um (core 61.668 x 92.340 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5767.0
+max = 5768.5

@@ -106,3 +106,10 @@ min = 7900
 [[goal]]
 figure = "bench_resolve_to_free_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: eight bank outlines in four columns and two
+# rows, channels of at most 12 um, die 312.336 x 267.840 um
+[[goal]]
+figure = "die_area_um2"
+min = 83655.0
+max = 83657.0
