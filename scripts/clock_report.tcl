@@ -94,6 +94,58 @@ foreach clock { clk ring_clk } {
     set offset [expr { $bank_mean - $top_mean }]
     report [expr { abs($offset) <= $::env(CLOCK_BANK_SKEW_PS) }] \
       [format "clk: bank registers %.1f ps from the top's on average, budget %s ps" $offset $::env(CLOCK_BANK_SKEW_PS)]
+
+    ## bank interfaces
+
+    # For each bank and port group, the top's registers at one end and the
+    # bank's at the other, clock gates left out; the skew is the capture
+    # side's mean minus the launch side's.
+    foreach bank $banks {
+      set name [get_full_name $bank]
+      foreach { group direction } { wr_ out take_ out bc_ out cand_ in } {
+        set pins [get_pins -quiet $name/${group}*]
+        if { [llength $pins] == 0 } {
+          report 0 "clk: $name has no ${group} pins"
+          continue
+        }
+        if { $direction == "out" } {
+          set top_ends [get_fanin -to $pins -startpoints_only -flat]
+          set bank_ends [get_fanout -from $pins -endpoints_only -flat]
+        } else {
+          set bank_ends [get_fanin -to $pins -startpoints_only -flat]
+          set top_ends [get_fanout -from $pins -endpoints_only -flat]
+        }
+        set sides {}
+        foreach ends [list $top_ends $bank_ends] {
+          set arrivals {}
+          set names {}
+          foreach cell [get_cells -quiet -of_objects $ends] {
+            if { ![string match ICG* [get_property $cell ref_name]] } {
+              lappend names [get_full_name $cell]
+            }
+          }
+          foreach cell [lsort -unique $names] {
+            foreach pin [get_pins -quiet $cell/* -filter "is_clock == 1"] {
+              lappend arrivals [get_property $pin arrival_max_rise]
+            }
+          }
+          lappend sides [stats $arrivals]
+        }
+        lassign [lindex $sides 0] top_count top_low top_mean top_high
+        lassign [lindex $sides 1] bank_count bank_low bank_mean bank_high
+        if { $top_count == 0 || $bank_count == 0 } {
+          report 0 "clk: $name ${group}: no registers found on one side ($top_count top, $bank_count bank)"
+          continue
+        }
+        if { $direction == "out" } {
+          set skew [expr { $bank_mean - $top_mean }]
+        } else {
+          set skew [expr { $top_mean - $bank_mean }]
+        }
+        puts [format "clock_report: %s clk: %s %-5s %-3s top %4d at %.1f-%.1f, bank %5d at %.1f-%.1f ps, skew %+.1f ps" \
+          $corner $name $group $direction $top_count $top_low $top_high $bank_count $bank_low $bank_high $skew]
+      }
+    }
   }
 }
 
