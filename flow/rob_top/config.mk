@@ -128,8 +128,13 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Repair at global route adds buffers, whose supply pins are joined here
-export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_COMMON)/supply_connect.tcl
+# No repair at global route. There it buffered 16,700 nets that run into or
+# over the banks for sharper edges, which no limit asks for, and then swapped
+# 18,000 cells to a lower threshold: 85,000 cells at 13% SLVT became 98,000
+# at 22% for the same routed slack (runs/closure.rst). The routed database
+# is repaired on extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_COMMON)/supply_connect.tcl
 
 # On the routed database only misses are repaired: padding every end to the
 # 10 ps of the earlier stages there cost hundreds of buffers for nothing

@@ -83,14 +83,17 @@ proc slot_pins { edge layer slots width } {
 set north_skip [slot_pins north $north_south $north_slots $slot]
 set south_skip [slot_pins south $north_south $south_slots $slot]
 
-# north: dispatch west of the clock, free return east of it
-set dispatch [edge_pin_names { disp_valid.* disp_branch.* disp_load.* disp_rel_valid.* disp_rel_preg.* disp_lsq.* disp_exc.* disp_ready disp_entry_valid.* {disp_entry\[.*} }]
-set free [edge_pin_names { free_credit.* free_valid.* free_entry.* free_rel_valid.* free_rel_preg.* free_killed.* }]
+# north: free return west of the clock, where the merge sits, and dispatch
+# east of it, towards the tag state. The dispatch ready rule reads
+# disp_valid, disp_branch and disp_load late in the cycle, so these pins
+# are placed next to the middle, as are the free return's credits.
+set free [edge_pin_names { free_rel_preg.* free_rel_valid.* free_killed.* free_entry.* free_valid.* free_credit.* }]
+set dispatch [edge_pin_names { disp_valid.* disp_branch.* disp_load.* disp_ready disp_rel_valid.* disp_rel_preg.* disp_lsq.* disp_exc.* disp_entry_valid.* {disp_entry\[.*} }]
 lappend north_skip [list [expr { $middle - 1.0 }] [expr { $middle + 1.0 }]]
-edge_pins north $north_south $dispatch [expr { $west_end + $corner }] [expr { $middle - 1.0 }] $north_skip
+edge_pins north $north_south $free [expr { $west_end + $corner }] [expr { $middle - 1.0 }] $north_skip
 edge_pins north $north_south clk [expr { $middle - 0.1 }] [expr { $middle + 0.1 }]
 edge_pins north $north_south rst_n [expr { $middle + 0.4 }] [expr { $middle + 0.6 }]
-edge_pins north $north_south $free [expr { $middle + 1.0 }] [expr { $east_end - $corner }] $north_skip
+edge_pins north $north_south $dispatch [expr { $middle + 1.0 }] [expr { $east_end - $corner }] $north_skip
 
 # east: tag reports, then the resolutions, on the north third of the edge.
 # The resolution logic and the tag state sit in the north-east corner, and

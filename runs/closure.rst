@@ -1,0 +1,79 @@
+Top closure at 1.20 GHz
+=======================
+
+The top of commit ec0b769 missed setup at sign-off by 23.3 ps on 31
+endpoints, all into ``u_dispatch.disp_ready`` or ``u_resolve.ld_tag_q``, and
+sat at 24.4% SLVT with about 98,000 cells, against the plan's 15% and
+30,000. These runs find where the cells and the thresholds went, and fix
+each cause. Every run here starts from the same synthesized netlist of the
+top (RTL of commit ec0b769) unless it says otherwise, and is timed by the
+flow's own extraction at SS with 5% OCV.
+
+Repair at global route
+----------------------
+
+Counting cells and thresholds after each stage of the layout of ec0b769
+shows that the global-route stage made most of the growth:
+
+===============  ======  =====  =======
+Stage            Cells   SLVT   Buffers
+===============  ======  =====  =======
+placement        82,897  13.8%  19,127
+clock tree       85,272  13.4%  21,502
+global route     98,013  21.8%  34,066
+detailed route   98,105  21.8%  34,045
+===============  ======  =====  =======
+
+In that stage the slew and load repair reported 16,700 nets "into or over
+blocks that need sharper edges" (the top's wires that run to the banks or
+across them on M7) and inserted 16,669 buffers on them, although no slew or
+load limit was broken. The setup repair that followed, with its 40 ps
+margin, then met 4,135 failing endpoints, took 6,482 buffers out again and
+changed 34,690 cells, 17,931 of them to a lower threshold. A setting of the
+router's crosstalk model (coupling not counted) left the 16,700 nets
+unchanged.
+
+The same clock-tree database was routed without any repair at global route,
+leaving the routed database's repair on extracted parasitics to do the
+work. It reached the same worst slack with 12,000 fewer cells and no
+threshold swaps beyond the clock-tree stage:
+
+=========================  ======  =====  =======  ========  =========
+Run                        Cells   SLVT   WNS ps   TNS ps    Hold ps
+=========================  ======  =====  =======  ========  =========
+repair at global route     98,105  21.8%  -14.9    -26.4     +5.3 (FF)
+no repair at global route  86,033  13.4%  -15.4    -349.2    +6.3 (FF)
+=========================  ======  =====  =======  ========  =========
+
+The top's layout settings now skip that repair
+(``SKIP_INCREMENTAL_REPAIR``).
+
+Dispatch pins
+-------------
+
+The worst path of both runs starts at ``disp_valid`` or ``disp_branch``.
+Those pins stood at the west end of the north edge (``disp_valid[0]`` at
+x = 5.2 um, ``disp_branch[3]`` at 10.5 um), in bit order ahead of the wide
+record fields, while the ready register was placed at x = 192.9 um, beside
+the rest of the dispatch logic (whose cells centre on x = 157.6 um). The
+path spent 93 ps in four wire buffers before its first gate. The merge's
+cells centre on x = 74.2 um and the tag state's on 265.4 um, yet the free
+return's pins stood east of the middle and the dispatch pins west of it.
+
+The north edge now carries the free return west of the clock pin and
+dispatch east of it, and each group's late control bits (``disp_valid``,
+``disp_branch``, ``disp_load``, ``disp_ready``, ``free_credit``,
+``free_valid``) next to the middle, with the record fields further out.
+From the same netlist, with no repair at global route:
+
+===============  ======  =====  =======  ======  =============  ========
+Stage            Cells   SLVT   WNS ps   TNS ps  Hold SS / FF   Overflow
+===============  ======  =====  =======  ======  =============  ========
+placement        82,282  14.7%  n/r      n/r     n/r            n/a
+detailed route   85,568  17.0%  +20.0    0.0     +15.5 / +10.0  232
+===============  ======  =====  =======  ======  =============  ========
+
+The global router's 232 tracks of overflow were resolved by detailed
+routing, with no router violation. The 2.3 points of SLVT that the
+clock-tree stage adds come from its setup repair, whose paths are the ones
+that runs/placement.rst names in ``u_tags``, ``u_merge`` and ``u_resolve``.
