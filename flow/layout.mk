@@ -223,6 +223,10 @@ pictures:
 	$(call layout_picture,rob_bank,placed,$(BANK_LEFS),0)
 	$(call layout_picture,rob_top,floorplan,$(TOP_LEFS),1)
 	$(call layout_picture,rob_top,placed,$(TOP_LEFS),0)
+	$(call layout_picture,rob_bank,final,$(BANK_LEFS),0)
+	$(call layout_picture,rob_top,final,$(TOP_LEFS),0)
+	python3 scripts/congestion_map.py build/rob_top/final.def \
+	  $(call layout_reports,rob_top)/congestion.rpt build/rob_top/congestion.png
 
 # $(call layout_check,LEVEL,STAGE,NAME,LEFS)
 define layout_check
