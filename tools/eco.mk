@@ -1,0 +1,60 @@
+# The router's command line for the timing ECO rounds; the settings are in
+# flow/eco.mk and the round itself in flow/eco/round.tcl
+
+ECO_THREADS := 4
+export ECO_REPAIR_TCL := $(CURDIR)/tools/eco_repair.tcl
+
+ECO_START_VARIANT := $(if $(filter 1,$(ECO_ROUND)),base,eco$(shell expr $(ECO_ROUND) - 1))
+eco_results = $(call layout_work,$(1))/results/asap7/$(1)/eco$(ECO_ROUND)
+eco_start = $(call layout_work,$(1))/results/asap7/$(1)/$(ECO_START_VARIANT)
+eco_out = build/$(1)/eco$(ECO_ROUND)
+
+# $(call eco_flow,LEVEL,TARGETS,SETTINGS): the stock flow on the round's
+# variant, with the revision's clock in the constraints
+define eco_flow
+CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(call layout_work,$(1)) FLOW_VARIANT=eco$(ECO_ROUND) NUM_CORES=$(ECO_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) $(3) $(2)
+endef
+
+# $(call eco_round,LEVEL,SETTINGS): the round on its start's routed database,
+# the final report, DEF, netlist and GDS, then the count against the start
+define eco_round
+$(call eco_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco/round.tcl RUN_LOG_NAME_STEM=eco_round \
+  ECO_START_DB=$(call eco_start,$(1))/6_1_fill.odb ECO_START_SPEF=$(call eco_start,$(1))/6_final.spef \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_VT_SUFFIXES="$(ECO_VT_SUFFIXES)" ECO_VT_PASSES=$(ECO_VT_PASSES) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
+  ECO_REROUTE_HALO=$(ECO_REROUTE_HALO),$(2))
+$(call eco_flow,$(1),do-finish do-gds,$(2))
+mkdir -p $(call eco_out,$(1))
+cp $(call eco_results,$(1))/6_final.def $(call eco_out,$(1))/final.def
+cp $(call eco_results,$(1))/6_final.gds $(call eco_out,$(1))/final.gds
+cp $(call eco_results,$(1))/6_final.v $(call eco_out,$(1))/$(1).v
+cp $(call eco_results,$(1))/6_final.spef $(call eco_out,$(1))/$(1).spef
+tclsh scripts/eco_count.tcl $(call eco_start,$(1))/6_final.def $(call eco_out,$(1))/final.def \
+  $(ECO_CHANGE_LIMIT) "$(ECO_UNCOUNTED)" $(call eco_out,$(1))/count.txt "$(1) round $(ECO_ROUND)"
+endef
+
+# $(call eco_view,CORNER,FLOW_CORNER,SETTINGS): abstract and timing view of
+# the bank's round, one corner a session, as the layout makes them
+define eco_view
+$(call eco_flow,rob_bank,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(call eco_results,rob_bank)/6_final.odb VIEW_SPEF=$(call eco_results,rob_bank)/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/$(call eco_out,rob_bank)/rob_bank_$(1).lib $(3))
+endef
+
+.PHONY: eco-bank eco-views-bank eco-top
+
+eco-bank:
+	$(call eco_round,rob_bank,)
+
+eco-views-bank:
+	$(call eco_view,FF,BC,)
+	$(call eco_view,TT,TC,)
+	$(call eco_view,SS,WC,VIEW_LEF=$(CURDIR)/$(call eco_out,rob_bank)/rob_bank.lef)
+
+# The top's round reads the views and GDS of the bank's round of the same
+# number, in place of the frozen bank's
+eco-top:
+	$(call eco_round,rob_top,BANK_VIEWS=$(CURDIR)/$(call eco_out,rob_bank))
