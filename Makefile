@@ -87,6 +87,12 @@ CI_GOALS :=
 layout: $(LAYOUT_GOALS)
 
 
+## timing ECO
+
+# Rounds on the routed levels for the 1.25 GHz revision (flow/eco.mk)
+include tools/eco.mk
+
+
 ## checks
 
 # Constraints against the limits, on the placed database where the layout
