@@ -208,8 +208,12 @@ second resolution of a tag in the next cycle is seen as a resolution of a
 free tag.
 
 The lowest eight free tags of each kind are listed one cycle ahead from the
-registered state, so the dispatch stage only selects from the lists. In the
-table, every register but the free lists is kept for each of the 64 tags.
+registered state, so the dispatch stage only selects from the lists. The
+search for the tags that refill a list runs in four groups of eight at once.
+Each group compacts and counts its own free tags that are not listed yet, and
+the compacted lists are then merged pairwise, each merge selected by the count
+of its lower list. In the table, every register but the free lists is kept for
+each of the 64 tags.
 
 ================  ======  ====================================================
 Register          Bits    Contents

@@ -66,57 +66,118 @@ module top_tags (
     end
   endfunction
 
-  // Running counts of the set bits of a vector, up to and including each
-  // position, in thermometer code. The prefix tree has five levels of
-  // and-or logic, which is shallower than binary adders here.
-  function automatic [255:0] running_counts(input [31:0] bits);
-    reg [7:0] count [0:31];
+  // running counts within a group of eight, up to and including each position
+  function automatic [63:0] group_counts(input [7:0] bits);
+    reg [7:0] count [0:7];
     begin
-      for (int t = 0; t < 32; t = t + 1) begin
-        count[t] = {7'd0, bits[t]};
+      for (int p = 0; p < 8; p = p + 1) begin
+        count[p] = {7'd0, bits[p]};
       end
-      for (int level = 0; level < 5; level = level + 1) begin
-        for (int t = 0; t < 32; t = t + 1) begin
-          if (((t >> level) & 1) == 1) begin
-            count[t] = add_counts(count[t], count[((t >> level) << level) - 1]);
+      for (int level = 0; level < 3; level = level + 1) begin
+        for (int p = 0; p < 8; p = p + 1) begin
+          if (((p >> level) & 1) == 1) begin
+            count[p] = add_counts(count[p], count[((p >> level) << level) - 1]);
           end
         end
       end
-      for (int t = 0; t < 32; t = t + 1) begin
-        running_counts[8*t +: 8] = count[t];
+      for (int p = 0; p < 8; p = p + 1) begin
+        group_counts[8*p +: 8] = count[p];
       end
     end
   endfunction
 
-  // the lowest eight set bits, as tag numbers, from their running counts
-  function automatic [39:0] lowest_eight(input [31:0] bits, input [255:0] counts);
+  // thermometer code equal to k
+  function automatic is_value(input [7:0] code, input int k);
+    begin
+      is_value = (k == 0) ? ~code[0] : (code[k-1] & ~code[k]);
+    end
+  endfunction
+
+  // tags of a group's set bits, in order
+  // Empty entries must read as zero, because the merges OR lists together.
+  function automatic [39:0] group_tags(input [7:0] bits, input [63:0] counts, input [1:0] group);
     reg [7:0] below;
     begin
-      lowest_eight = 40'd0;
-      for (int t = 0; t < 32; t = t + 1) begin
-        below = (t == 0) ? 8'd0 : counts[8*(t-1) +: 8];
-        for (int j = 0; j < 8; j = j + 1) begin
-          if (bits[t] && (j == 0 || below[j-1]) && !below[j]) begin
-            lowest_eight[5*j +: 5] = lowest_eight[5*j +: 5] | t[4:0];
+      group_tags = 40'd0;
+      for (int i = 0; i < 8; i = i + 1) begin
+        if (counts[56+i]) begin
+          group_tags[5*i+3 +: 2] = group;
+        end
+      end
+      for (int p = 0; p < 8; p = p + 1) begin
+        below = (p == 0) ? 8'd0 : counts[8*(p-1) +: 8];
+        for (int i = 0; i < 8; i = i + 1) begin
+          if (bits[p] && is_value(below, i)) begin
+            group_tags[5*i +: 3] = group_tags[5*i +: 3] | p[2:0];
           end
         end
       end
     end
   endfunction
 
-  // the set bits whose running count is at most a limit of 0 to 8
-  function automatic [31:0] first_bits(input [31:0] bits, input [255:0] counts, input [3:0] limit);
-    reg [7:0] below;
+  // first eight entries of list a (count entries long), then list b
+  function automatic [39:0] merge(input [39:0] a, input [7:0] count, input [39:0] b);
     begin
-      first_bits = 32'd0;
-      for (int t = 0; t < 32; t = t + 1) begin
-        below = (t == 0) ? 8'd0 : counts[8*(t-1) +: 8];
-        for (int m = 1; m < 9; m = m + 1) begin
-          if (limit == m[3:0] && !below[m-1]) begin
-            first_bits[t] = bits[t];
+      merge = a;
+      for (int s = 0; s < 8; s = s + 1) begin
+        for (int k = 0; k <= s; k = k + 1) begin
+          if (is_value(count, k)) begin
+            merge[5*s +: 5] = merge[5*s +: 5] | b[5*(s-k) +: 5];
           end
         end
       end
+    end
+  endfunction
+
+  // Search for the fresh tags that refill a list behind its kept entries.
+  // The four groups of eight compact and count their own tags at once. The
+  // compacted lists are then merged pairwise, each merge selected by the
+  // count of its lower list, rather than ranked by a prefix count over all 32
+  // tags. The result is {list length, newly listed tags, fill of the list}.
+  function automatic [79:0] search(input [31:0] bits, input [7:0] kept);
+    reg [63:0] counts [0:3];
+    reg [39:0] tags [0:3];
+    reg [7:0]  offset [0:3];
+    reg [7:0]  lower_count;
+    reg [7:0]  upper_count;
+    reg [39:0] lower;
+    reg [39:0] upper;
+    reg [39:0] fill;
+    reg [31:0] listed;
+    reg [7:0]  length;
+    reg [7:0]  below;
+    begin
+      for (int g = 0; g < 4; g = g + 1) begin
+        counts[g] = group_counts(bits[8*g +: 8]);
+        tags[g] = group_tags(bits[8*g +: 8], counts[g], g[1:0]);
+      end
+
+      // merge of the groups
+      lower_count = add_counts(counts[0][63:56], counts[1][63:56]);
+      upper_count = add_counts(counts[2][63:56], counts[3][63:56]);
+      lower = merge(tags[0], counts[0][63:56], tags[1]);
+      upper = merge(tags[2], counts[2][63:56], tags[3]);
+      fill = merge(40'd0, kept, merge(lower, lower_count, upper));
+      length = add_counts(add_counts(kept, lower_count), upper_count);
+
+      // offsets of the groups, for the tags that land in the list
+      offset[0] = kept;
+      offset[1] = add_counts(kept, counts[0][63:56]);
+      offset[2] = add_counts(kept, lower_count);
+      offset[3] = add_counts(offset[1], add_counts(counts[1][63:56], counts[2][63:56]));
+      listed = 32'd0;
+      for (int g = 0; g < 4; g = g + 1) begin
+        for (int p = 0; p < 8; p = p + 1) begin
+          below = (p == 0) ? 8'd0 : counts[g][8*(p-1) +: 8];
+          for (int k = 0; k < 8; k = k + 1) begin
+            if (bits[8*g+p] && is_value(below, k) && !offset[g][7-k]) begin
+              listed[8*g+p] = 1'b1;
+            end
+          end
+        end
+      end
+
+      search = {length, listed, fill};
     end
   endfunction
 
@@ -141,17 +202,14 @@ module top_tags (
     end
   endfunction
 
-  // refill of a list: entries from shift on, then the fresh tags
-  function automatic [39:0] refill(input [39:0] list, input [3:0] shift, input [3:0] remaining, input [39:0] fresh);
+  // kept entries of a list, moved to its head
+  function automatic [39:0] keep_entries(input [39:0] list, input [3:0] shift, input [7:0] kept);
     begin
-      refill = 40'd0;
+      keep_entries = 40'd0;
       for (int j = 0; j < 8; j = j + 1) begin
         for (int k = 0; k < 8; k = k + 1) begin
-          if (j < remaining && k == j + {28'd0, shift}) begin
-            refill[5*j +: 5] = list[5*k +: 5];
-          end
-          if (j >= remaining && k == j - {28'd0, remaining}) begin
-            refill[5*j +: 5] = fresh[5*k +: 5];
+          if (kept[j] && k == j + {28'd0, shift}) begin
+            keep_entries[5*j +: 5] = list[5*k +: 5];
           end
         end
       end
@@ -353,30 +411,27 @@ module top_tags (
   // the lowest free tags that are not listed yet. A tag freed in this cycle
   // can join the list one cycle later. The listed tags are also kept as a
   // bit vector, so the search needs no decode of the list.
-  wire [31:0]  br_fresh_bits;
-  wire [31:0]  ld_fresh_bits;
-  wire [255:0] br_fresh_counts;
-  wire [255:0] ld_fresh_counts;
-  wire [3:0]   br_remaining;
-  wire [3:0]   ld_remaining;
-  wire [3:0]   br_room;
-  wire [3:0]   ld_room;
-  wire [4:0]   br_count_sum;
-  wire [4:0]   ld_count_sum;
+  wire [31:0] br_fresh_bits;
+  wire [31:0] ld_fresh_bits;
+  wire [7:0]  br_kept;
+  wire [7:0]  ld_kept;
+  wire [79:0] br_search;
+  wire [79:0] ld_search;
 
   assign br_free_count = count_ones(br_free);
   assign ld_free_count = count_ones(ld_free);
 
   assign br_fresh_bits = br_free & ~br_listed;
   assign ld_fresh_bits = ld_free & ~ld_listed;
-  assign br_fresh_counts = running_counts(br_fresh_bits);
-  assign ld_fresh_counts = running_counts(ld_fresh_bits);
-  assign br_remaining = (br_list_count > br_take) ? br_list_count - br_take : 4'd0;
-  assign ld_remaining = (ld_list_count > ld_take) ? ld_list_count - ld_take : 4'd0;
-  assign br_room = 4'd8 - br_remaining;
-  assign ld_room = 4'd8 - ld_remaining;
-  assign br_count_sum = {1'b0, br_remaining} + {1'b0, thermometer_value(br_fresh_counts[255:248])};
-  assign ld_count_sum = {1'b0, ld_remaining} + {1'b0, thermometer_value(ld_fresh_counts[255:248])};
+
+  // entries that stay in the list, in thermometer code
+  for (genvar n = 0; n < 8; n = n + 1) begin : kept_code
+    assign br_kept[n] = {1'b0, br_list_count} > {1'b0, br_take} + n;
+    assign ld_kept[n] = {1'b0, ld_list_count} > {1'b0, ld_take} + n;
+  end
+
+  assign br_search = search(br_fresh_bits, br_kept);
+  assign ld_search = search(ld_fresh_bits, ld_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,12 +444,12 @@ module top_tags (
       br_listed <= 32'h0000_00ff;
       ld_listed <= 32'h0000_00ff;
     end else begin
-      br_list_q <= refill(br_list_q, br_take, br_remaining, lowest_eight(br_fresh_bits, br_fresh_counts));
-      ld_list_q <= refill(ld_list_q, ld_take, ld_remaining, lowest_eight(ld_fresh_bits, ld_fresh_counts));
-      br_list_count <= (br_count_sum > 5'd8) ? 4'd8 : br_count_sum[3:0];
-      ld_list_count <= (ld_count_sum > 5'd8) ? 4'd8 : ld_count_sum[3:0];
-      br_listed <= (br_listed & ~br_alloc) | first_bits(br_fresh_bits, br_fresh_counts, br_room);
-      ld_listed <= (ld_listed & ~ld_alloc) | first_bits(ld_fresh_bits, ld_fresh_counts, ld_room);
+      br_list_q <= keep_entries(br_list_q, br_take, br_kept) | br_search[39:0];
+      ld_list_q <= keep_entries(ld_list_q, ld_take, ld_kept) | ld_search[39:0];
+      br_list_count <= thermometer_value(br_search[79:72]);
+      ld_list_count <= thermometer_value(ld_search[79:72]);
+      br_listed <= (br_listed & ~br_alloc) | br_search[71:40];
+      ld_listed <= (ld_listed & ~ld_alloc) | ld_search[71:40];
     end
   end
 

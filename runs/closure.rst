@@ -77,3 +77,34 @@ The global router's 232 tracks of overflow were resolved by detailed
 routing, with no router violation. The 2.3 points of SLVT that the
 clock-tree stage adds come from its setup repair, whose paths are the ones
 that runs/placement.rst names in ``u_tags``, ``u_merge`` and ``u_resolve``.
+
+RTL changes after the freeze
+----------------------------
+
+The RTL was frozen at commit 656b9dc. The changes below each have a reason
+from a report, and none changes what is seen at a port: each new module was
+proved equal to the frozen one, register by register where the registers are
+the same, and both benches pass unchanged.
+
+Tag list refill (``top_tags``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the free-tag list refill had 740 to 860 ps of logic at placement
+(runs/placement.rst), the longest of the top. The one 32-tag prefix count is
+replaced by a search in four groups of eight, each compacting and counting
+its own free, unlisted tags at once, whose lists are then merged pairwise.
+The kept count is compared with the take count directly, which takes a
+subtraction off the take path.
+
+* Proof: Yosys ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct
+  -seq 2`` of the new module against the frozen one, every register paired:
+  all 6,086 equivalence points proved (unbounded). A one-line fault in the
+  merge left 160 points unproved.
+* Synthesis at 800 ps, paths into the list registers with ideal clocks:
+  711 to 644 ps (``br_list_q``), 677 to 657 ps (``ld_list_q``). Synthesis
+  spends the slack it gets on area, so under a 500 ps limit on these
+  registers alone (a measurement, not a project constraint) the new logic
+  meets with 478 ps at worst and the frozen logic misses with 558 ps.
+  ``u_tags`` went from 23,859 to 22,226 cells.
+* Top bench: 11 runs pass (dispatch 8,000 and free 7,994 per 1,000 cycles,
+  8 cycles from resolution to free).
