@@ -108,3 +108,11 @@ subtraction off the take path.
   ``u_tags`` went from 23,859 to 22,226 cells.
 * Top bench: 11 runs pass (dispatch 8,000 and free 7,994 per 1,000 cycles,
   8 cycles from resolution to free).
+
+With the new refill and the new pins (flow figures, no repair at global
+route), the top placed at 79,543 cells and 12.1% SLVT, and routed at 82,033
+cells and 14.6% SLVT with a worst slack of -0.7 ps on two endpoints of the
+merge. Sign-off had read the routed top of ec0b769 8.4 ps worse than the
+flow's extraction, so the routed repair now aims at 10 ps of setup slack
+instead of 0. On the same routed database that gave +8.5 ps at 82,031 cells
+and 14.7% SLVT (hold +14.4 ps at SS, +7.5 ps at FF).

@@ -136,9 +136,10 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_COMMON)/supply_connect.tcl
 
-# On the routed database only misses are repaired: padding every end to the
-# 10 ps of the earlier stages there cost hundreds of buffers for nothing
-export ROUTED_SETUP_MARGIN = 0
+# Sign-off read the routed top 8.4 ps worse than the flow's extraction
+# (-23.3 against -14.9 ps on the layout of ec0b769), so the routed database
+# is repaired to 10 ps of setup slack.
+export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN  = 2
 
 # Filler cells only: decap cells placed after routing can break spacing to
