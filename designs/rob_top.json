@@ -42,6 +42,7 @@
       "+test=credits",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=corners",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

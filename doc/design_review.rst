@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 specification's targets and the plan, and who worked concrete cases through
 it (R1 to R8 serious, m1 to m5 minor). A second review of the plan found five
 more cases (S1 to S5). The protocol models then found two faults in the
-specification and four rules that it had left open (P1 to P6). Each finding
+specification and four rules that it had left open (P1 to P6), and testing
+found one more (T1). Each finding
 below was shown with a failing case, and the specification was changed as
 stated. No target was eased. Serious findings need a test or a run that
 shows them fixed, and the last column names it.
@@ -45,7 +46,8 @@ names the runs only. Their results are kept with the runs.
      - Live counts for each quarter of the stamp range. Dispatch never
        enters an occupied quarter, and the merge compares relative to the
        oldest occupied quarter.
-     - Top ``+test=age``.
+     - Top ``+test=age``, and ``+test=corners``, which ends a quarter on a
+       group boundary while the next quarter still holds the oldest entries.
    * - R3
      - An operation accepted in its resolution's own cycle needed nine
        cycles with one dispatch stage and ten with two.
@@ -231,6 +233,18 @@ names the runs only. Their results are kept with the runs.
        copy is applied.
      - Pipeline model (seeded fault 7 found), and top
        ``+test=protocol``.
+   * - T1
+     - Found while testing resets: a core reset pulse of 0.3 ns just after
+       a falling edge of ``clk`` reset the synchronizers but no register
+       that resets synchronously behind them, so the merge left reset
+       before the banks had cleared their candidates and freed stale
+       entries five cycles later. Pulses of 0.5 ns and longer pass.
+     - serious
+     - The Interfaces document now requires each reset to be held low for
+       at least two rising edges of its own clock. The RTL is unchanged.
+     - Not covered by a run: the bench's reset runs hold ``rst_n`` low for
+       several cycles, as required. A pulse under the minimum is outside
+       the contract and fails on the RTL.
 
 Protocol models
 ---------------

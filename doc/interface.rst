@@ -368,7 +368,12 @@ Reset
 
 ``rst_n`` and ``ring_rst_n`` are synchronized in the top, each with
 asynchronous assertion and synchronous release. All other registers reset
-synchronously. While a domain is in reset its ports accept nothing:
+synchronously. Each reset must be held low for at least two rising edges of
+its own clock (``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``). A
+shorter pulse that no rising edge samples resets the synchronizers but not
+every synchronously reset register behind them: a core pulse of 0.3 ns just
+after a falling edge let the merge leave reset before the banks had cleared
+their candidates, and stale entries were freed. While a domain is in reset its ports accept nothing:
 ``disp_ready`` is low, ``free_credit`` and the resolution inputs are
 ignored, and ring packets are dropped. A core reset alone empties the window
 and clears the credit count and tag state; when it ends the core reloads its

@@ -30,28 +30,126 @@ rob_top   24 of 30, then 26 of 30     19 of 20                 100% / 100%
 
 Coverage is lines and branches. The bars are 26 of 30 and 14 of 20.
 
-Survivors still standing at the top, each without a test yet:
-
-* an inverted row decode in bank 4's odd age matrix, which needs two entries
-  of that parity made safe together at that row;
-* bank 5's candidate reset stuck inactive: a core reset at the top lasts
-  longer than the candidate pipeline, and the gated data registers it leaves
-  are read only while ``cand_valid`` is high, so no port shows it;
-* load tag 23 ignoring kills through its mask: the cluster still returns the
-  killed load's tag, so only live against draining differs, and no output
-  has been found that shows it;
-* bank 0 entry 47 dropping load bit 23, which needs a full bank with tag 23
-  as that entry's last outstanding load;
-* the first term of the stamp quarter check, which is redundant because a
-  group of at most eight always passes stamps 233 to 255, where the check is
-  made, before a quarter's first stamp.
-
-The top passes its bar with no spare, so the top's mutants are rerun after
-every RTL change.
-
 The protocol models' counterexamples first went into the tags run, which
 then no longer caught mutant 4 (a term of the thermometer-code count of fresh
 branch tags stuck at 1): the added cases changed the traffic that had caught
 it, and the top fell to 25 of 30. They now form a run of their own,
 ``+test=protocol``, the tags run is as before, and the top catches 26 of 30
 again (19 of 20 in control logic), with 11 runs in the top bench.
+
+Corner run
+----------
+
+Five survivors then stood at the top, each without a test. A twelfth run,
+``+test=corners``, shapes the window for each of them in turn, and the
+reference model and the bench's own checks judge it as in every other run.
+Each case was first seen to fail on a scratch copy of the RTL with its
+mutant applied by hand, and to pass on the RTL as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 40 30
+
+   * - Mutant
+     - Change
+     - Case
+     - Seen on the hand-made mutant
+   * - 0
+     - row 12 of bank 4's odd age matrix decoded inverted on writes
+     - Bank 4 takes entries 0 to 31 behind two held branches. The first
+       resolves and entries 0 to 24 leave. The second then makes entry 25
+       the oldest entry made safe, with entries 27, 29 and 31 written after
+       it.
+     - entry 25 freed 11 cycles after the resolution, over the bound of 9
+   * - 16
+     - load tag 23 not reached by a kill through its mask
+     - A load with tag 23 behind a held branch is killed through the branch,
+       and the cluster holds the tag's return. Two groups accepted after the
+       kill must leave while the tag drains.
+     - the 16 operations wait for tag 23, which stayed live
+   * - 26
+     - bank 0 entry 47 drops load bit 23
+     - The window fills to 384 entries behind a held load with tag 23, the
+       only tag that any of them waits for.
+     - entry 47 freed while the load is held
+   * - 91
+     - first term of the stamp quarter check stuck at 0
+     - Full groups from the reset on end quarter 3 on its last stamp. Quarter
+       0 still holds the oldest entries, behind one held load, and rename
+       offers groups throughout.
+     - two groups enter quarter 0, and frees leave out of age order
+
+Mutant 91 looks redundant, because a group of at most eight passes
+stamps 233 to 255, where the second term checks the next quarter. It is not.
+``disp_ready`` is formed from the stamp register, which counts a group two
+cycles after it is accepted. With three full groups back to back from stamp
+232, the one that ends at 255 is accepted on a ready formed while the
+register still read 232. The register then reads 240 and 248, which hold
+ready low, and 256, where only the first term keeps dispatch out of the
+occupied quarter.
+
+The run also resets the core for one cycle in mid-traffic, while every bank
+shows candidates that no credit lets go, and returns credits from the reset
+on. The window is empty after the reset, so nothing may be freed, and a
+second, long reset then clears the credits that the block counted once the
+first one ended. The case fails when bank 5's whole candidate unit ignores
+reset, a stronger fault applied by hand, but it does not catch mutant 2.
+
+Mutant 2 is the stuck reset of bank 5's candidate unit. In the netlist that
+the check draws from, the inverted reset reaches only the enables of the two
+candidate clock gates, because the registers' own resets use the reset
+register directly. The mutant therefore keeps the candidate's entry, killed
+flag and record through a reset instead of clearing them, while the valid
+bits clear as before. Those registers load whenever their valid bit is set,
+and the merge loads an invalid candidate's data beside a valid one from the
+same bank but never selects, ranks or counts it. No input sequence shows the
+mutant at the top's ports, so it stays a survivor. Two proofs were tried:
+
+* the bank half, that the candidate unit with its clock gates' reset term
+  removed shows the same valid bits, frees and returns, and the same data
+  whenever a candidate is valid
+  (``sby -f tb/formal/candidate_reset.sby -d build/formal/candidate_reset``):
+  passed by k-induction at depth 24 (12 clock cycles) in 4 s. With the data
+  compared while invalid as well, it fails at step 6, so the miter does see
+  the mutant;
+* the merge half, that the merge's outputs do not change with the data of
+  bank 5's invalid candidates: a two-copy miter of the merge did not finish,
+  neither with PDR in 15 minutes nor with ABC's ``dprove`` in 10. Plain
+  k-induction cannot close it, because a difference in the credit count can
+  stay hidden for any number of cycles. This half is unproven, so the
+  equivalence at the top is unproven too.
+
+Results of ``signoff run signoff/rob_top.toml -j 4 --only mutants,coverage``
+with the corner run added, first on the RTL of commit 45ef556 (mutants 612
+s, coverage 100 s) and then on that of commit 74b4c97, whose tag lists
+search their fresh tags in groups of eight (mutants 709 s):
+
+========  ==========================  =======================  ============
+RTL       Mutants, all                Control                  Coverage
+========  ==========================  =======================  ============
+45ef556   29 of 30                    20 of 20                 100% / 100%
+74b4c97   28 of 30                    20 of 20                 100% / 100%
+========  ==========================  =======================  ============
+
+The new tag search moved part of the draw. On 74b4c97 the corner run still
+catches mutants 0, 16 and 91, and the entry 47 mutant, now number 27. Mutant
+2 survives as above, and so does a new one without a test yet, number 19: a
+term of the grouped search of fresh branch tags (``!offset[g][7-k]``) stuck
+at 0.
+
+The corner run takes 2,041 cycles and 0.2 s. Every run of the top bench
+passes on 45ef556 in Verilator and in the simulator, and on 74b4c97 in the
+sign-off bench check (Verilator).
+
+Open: a reset pulse between two clock edges
+-------------------------------------------
+
+A core reset pulse that no rising clock edge sees frees stale entries. With
+``rst_n`` low for 0.3 ns just after a falling edge, in the corner run's
+short-reset case, the top showed eight frees from the emptied window in the
+fifth cycle after the reset. The merge leaves reset two edges after the
+pulse, while the banks, whose reset passes one more register, still show the
+candidates selected before it. Pulses of 0.5 ns and longer, which span a
+rising edge, pass. The Interfaces document gives no minimum width for
+``rst_n``. The case is not in the bench, because it fails on the present
+RTL.

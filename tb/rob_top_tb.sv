@@ -1748,6 +1748,317 @@ module rob_top_tb;
     clear_errors();
   endtask
 
+  // corners: window shapes and reset timings that traffic seldom reaches
+
+  // Dispatches groups of eight held loads until one takes load tag TAG. The
+  // other loads stay held, for the case to resolve, except that the oldest
+  // eight are resolved whenever sixteen are held, so the free tags move on.
+  task automatic take_load_tag(int tag, output rob_op found, output rob_op others[$]);
+    found = null;
+    others.delete();
+    for (int round = 0; round < 6 && found == null; round++) begin
+      rob_group group = make_group(8, 8'h00, 8'hff);
+      foreach (group.ops[i])
+        group.ops[i].hold = 1;
+      if (others.size() >= 16) begin
+        resolve_all(others[0:7]);
+        others = others[8:$];
+      end
+      dispatch_reported(group);
+      foreach (group.ops[i]) begin
+        if (group.ops[i].tag == tag && found == null)
+          found = group.ops[i];
+        else
+          others.push_back(group.ops[i]);
+      end
+    end
+    if (found == null)
+      fail(cycle, $sformatf("no load took load tag %0d in six groups of loads", tag));
+  endtask
+
+  // resolves held operations, one on each port per cycle
+  task automatic resolve_all(rob_op ops[$]);
+    foreach (ops[i]) begin
+      resolve_now(ops[i], i % 4);
+      forget(ops[i]);
+      if (i % 4 == 3 || i == ops.size() - 1)
+        wait_cycles(1);
+    end
+  endtask
+
+  // Stamp quarter entered on a group boundary. With full groups from the
+  // reset on, a group ends exactly on the last stamp of a quarter, and the
+  // next group opens the next quarter. Here that quarter still holds the
+  // oldest entries, which wait for one held load, so dispatch must stop
+  // there until they have left.
+  task automatic case_quarter_boundary();
+    rob_group head = make_group(8, 8'h00, 8'h01);
+    rob_op load = head.ops[0];
+    rob_op oldest = head.ops[1];
+    int resolved_at;
+    int held_groups;
+    load.hold = 1;
+    auto_dispatch = 0;
+    dispatch_reported(head);
+
+    // rounds of 64 behind a held branch, killed as a whole, up to stamp 968
+    for (int round = 0; round < 15; round++) begin
+      rob_group marker = make_group(8, 8'h01, 8'h00);
+      rob_group last;
+      rob_op branch = marker.ops[0];
+      branch.hold = 1;
+      rename_queue.push_back(marker);
+      for (int i = 0; i < 7; i++) begin
+        last = make_group(8, 8'h00, 8'h00);
+        rename_queue.push_back(last);
+      end
+      wait_accepted(last, 100);
+      wait_reported(branch, 20);
+      kill_now(branch, branch.gen);
+      forget(branch);
+      wait_cycles(20);
+    end
+
+    // seven groups to the end of the quarter, back to back, and two beyond it
+    for (int i = 0; i < 9; i++)
+      rename_queue.push_back(make_group(8, 8'h00, 8'h00));
+    wait_cycles(40);
+    held_groups = rename_queue.size();
+    $display("cycle %0d: quarter boundary: %0d operations accepted since the reset, %0d groups waiting", cycle,
+             model.accepted, held_groups);
+
+    // the oldest entries leave first, within the bound
+    model.judge_latency = 1;
+    model.window_start = cycle + 1;
+    model.window_end = cycle + 2;
+    resolve_now(load, 1);
+    forget(load);
+    wait_cycles(1);
+    resolved_at = injected_at;
+    wait_freed(oldest, 40);
+    $display("cycle %0d: quarter boundary: oldest entry freed %0d cycles after its load resolved", cycle,
+             oldest.free_cycle - resolved_at);
+    if (oldest.free_cycle == NONE || oldest.free_cycle - resolved_at > 9)
+      fail(cycle, "quarter boundary: the oldest entry missed the 9-cycle bound");
+    model.judge_latency = 0;
+    wait_cycles(40);
+  endtask
+
+  // Age order of a refilled bank. Bank 4 takes entries 0 to 24 behind one
+  // branch and entries 25 to 31 behind a second one, so its odd entry 25 is
+  // older than 27, 29 and 31. The first branch resolves and its entries
+  // leave, then the second makes entry 25 the oldest entry made safe.
+  task automatic case_bank_order();
+    rob_group groups[$];
+    rob_op first_branch;
+    rob_op second_branch;
+    rob_op first;
+    int bank_slot;
+    int resolved_at;
+    quiet(10);
+    if (model.rotation < 0) begin
+      dispatch(make_group(8, 8'h00, 8'h00));
+      quiet(10);
+    end
+    bank_slot = (12 - model.rotation) % BANKS;
+
+    // the second branch goes just ahead of the operation that takes entry 25
+    for (int g = 0; g < 32; g++) begin
+      bit [7:0] branches = 8'h00;
+      if (g == 0)
+        branches = 8'h01;
+      if (bank_slot > 0 && g == 25)
+        branches = 8'h01 << (bank_slot - 1);
+      if (bank_slot == 0 && g == 24)
+        branches = 8'h80;
+      groups.push_back(make_group(8, branches, 8'h00));
+    end
+    first_branch = groups[0].ops[0];
+    second_branch = bank_slot > 0 ? groups[25].ops[bank_slot - 1] : groups[24].ops[7];
+    first = groups[25].ops[bank_slot];
+    first_branch.hold = 1;
+    second_branch.hold = 1;
+    foreach (groups[g])
+      rename_queue.push_back(groups[g]);
+    wait_accepted(groups[31], 200);
+    wait_reported(second_branch, 20);
+    if (first.entry != 4 * 64 + 25)
+      $display("note: the operation after the second branch took entry %0d, not bank 4 entry 25", first.entry);
+
+    // the entries behind the first branch leave
+    resolve_now(first_branch, 0);
+    forget(first_branch);
+    wait_cycles(60);
+    foreach (groups[g])
+      foreach (groups[g].ops[i])
+        if (groups[g].ops[i].seq <= second_branch.seq && groups[g].ops[i].free_cycle == NONE)
+          fail(cycle, $sformatf("bank order: op %0d ahead of the second branch was not freed", groups[g].ops[i].seq));
+
+    // entry 25 goes first
+    model.judge_latency = 1;
+    model.window_start = cycle + 1;
+    model.window_end = cycle + 2;
+    resolve_now(second_branch, 2);
+    forget(second_branch);
+    wait_cycles(1);
+    resolved_at = injected_at;
+    wait_freed(first, 40);
+    $display("cycle %0d: bank order: entry %0d freed %0d cycles after the resolution, ahead of the younger %0d", cycle,
+             first.entry, first.free_cycle - resolved_at, groups[31].ops[bank_slot].entry);
+    if (first.free_cycle == NONE || first.free_cycle - resolved_at > 9)
+      fail(cycle, $sformatf("bank order: entry %0d, the oldest made safe, missed the 9-cycle bound", first.entry));
+    model.judge_latency = 0;
+    wait_cycles(40);
+  endtask
+
+  // A load killed through its branch mask drains. Groups accepted after the
+  // kill must not wait for its tag, which the cluster returns late.
+  task automatic case_draining_load();
+    rob_group head = single(1, 0, 1);
+    rob_op branch = head.ops[0];
+    rob_op target;
+    rob_op others[$];
+    rob_group after [2];
+    quiet(10);
+    clear_errors();
+    dispatch_reported(head);
+    take_load_tag(23, target, others);
+    if (target == null) begin
+      resolve_all(others);
+      return;
+    end
+    resolve_all(others);
+    wait_cycles(2);
+    kill_now(branch, branch.gen);
+    forget(branch);
+    wait_cycles(3);
+    if (!target.tag_draining)
+      fail(cycle, "draining load: the killed load's tag is not draining in the model");
+
+    // two groups after the kill, with nothing older outstanding
+    after[0] = make_group(8, 8'h00, 8'h00);
+    dispatch(after[0]);
+    wait_cycles(6);
+    after[1] = make_group(8, 8'h00, 8'h00);
+    dispatch(after[1]);
+    wait_cycles(24);
+    foreach (after[k])
+      foreach (after[k].ops[i])
+        if (after[k].ops[i].free_cycle == NONE)
+          fail(cycle, $sformatf("draining load: op %0d, accepted after the kill, waits for draining load tag %0d",
+                                after[k].ops[i].seq, target.tag));
+
+    // the late return sets no error
+    resolve_now(target, 3);
+    forget(target);
+    wait_cycles(6);
+    ring_wait(12);
+    check_status("draining load returned late");
+  endtask
+
+  // Bank 0 filled to entry 47 behind a held load with tag 23, the only tag
+  // that the operations behind it wait for. Nothing may leave until it
+  // resolves.
+  task automatic case_full_bank();
+    rob_op target;
+    rob_op others[$];
+    rob_op last_entry;
+    int live;
+    int waited;
+    int frees_before;
+    quiet(10);
+    take_load_tag(23, target, others);
+    resolve_all(others);
+    if (target == null)
+      return;
+    wait_cycles(30);
+
+    // whole turns of the rotation from the held load on, so every bank fills
+    live = model.live_ops();
+    if (live % BANKS != 0)
+      dispatch(make_group(BANKS - live % BANKS, 8'h00, 8'h00));
+    for (int g = 0; g < 60; g++)
+      rename_queue.push_back(make_group(8, 8'h00, 8'h00));
+    waited = 0;
+    while (waited < 30) begin
+      int queued_groups = rename_queue.size();
+      wait_cycles(1);
+      waited = rename_queue.size() == queued_groups ? waited + 1 : 0;
+    end
+    rename_queue.delete();
+    last_entry = model.by_entry[47];
+    $display("cycle %0d: full bank: %0d live behind load tag %0d, bank 0 entry 47 %s", cycle, model.live_ops(),
+             target.tag, last_entry == null ? "empty" : $sformatf("holds op %0d", last_entry.seq));
+    if (last_entry == null)
+      fail(cycle, "full bank: bank 0 did not fill to entry 47");
+
+    // nothing leaves while the load is held
+    frees_before = frees_seen;
+    wait_cycles(30);
+    if (frees_seen != frees_before)
+      fail(cycle, $sformatf("full bank: %0d frees while the load that every entry waits for is held",
+                            frees_seen - frees_before));
+    resolve_now(target, 2);
+    forget(target);
+    wait_cycles(80);
+  endtask
+
+  // A core reset of one cycle in mid-traffic, while every bank shows
+  // candidates that no credit lets go, with credits returned from the reset
+  // on. The window is empty afterwards, so nothing may be freed. The credits
+  // that the block counted once the reset ended are then cleared by a second,
+  // long reset.
+  task automatic case_short_reset();
+    int wait_limit = 200;
+    quiet(10);
+    auto_credit = 0;
+    credit_plan = 0;
+    branch_per_mille = 0;
+    load_per_mille = 0;
+    both_per_mille = 0;
+    full_groups = 1;
+    bubble_pct = 0;
+    auto_dispatch = 1;
+    wait_cycles(40);
+    while (model.credit_count != 0 && wait_limit > 0) begin
+      wait_cycles(1);
+      wait_limit--;
+    end
+    wait_cycles(20);
+    $display("cycle %0d: short reset: %0d live, %0d credits", cycle, model.live_ops(), model.credit_count);
+
+    credit_plan = 8;
+    reset_request = 1;
+    wait_cycles(1);
+    auto_dispatch = 0;
+    rename_queue.delete();
+    wait_cycles(16);
+    credit_plan = 0;
+    wait_ready_run(800);
+    $display("cycle %0d: short reset: ready again, no free seen", cycle);
+
+    reset_request = 20;
+    wait_cycles(2);
+    wait_ready_run(800);
+    auto_credit = 1;
+  endtask
+
+  task automatic run_corners();
+    auto_dispatch = 0;
+    case_quarter_boundary();
+    drain(800);
+    case_bank_order();
+    drain(800);
+    case_draining_load();
+    drain(800);
+    case_full_bank();
+    drain(800);
+    case_short_reset();
+    start_traffic();
+    kill_per_mille = 10;
+    wait_cycles(200);
+  endtask
+
   // Every tag of both kinds is resolved on one port while a group of eight,
   // one operation in each bank, waits on it. The cluster itself fills the
   // ports from port 0, so the higher ports see few tags without this.
@@ -2179,6 +2490,7 @@ module rob_top_tb;
       "credits": run_credits();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "corners": run_corners();
       default: run_random();
     endcase
 

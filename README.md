@@ -50,9 +50,9 @@ Closed:
 - the Murphi models of the tag protocol and the dispatch pipeline
   (`make -C model`);
 - the RTL of both levels, and RTL freeze (below);
-- the reference model and both self-checking testbenches (top 11 runs, bank
+- the reference model and both self-checking testbenches (top 12 runs, bank
   7), passing in Verilator and in the simulator; coverage 100% of lines and branches at both
-  levels, mutants 30 of 30 (bank) and 26 of 30 (top);
+  levels, mutants 30 of 30 (bank) and 28 of 30 (top);
 - synthesis, floorplan, scan, clock tree, routing, fill and GDS of both
   levels, the bank's views and the hand-off sets (`make handoff-bank
   handoff-top`);
