@@ -9,9 +9,9 @@ revision keeps it, with its pins, macros and clock tree.
 
 The sizes below come from the trial netlists at 48 entries (16,910 cells in
 a bank, 56,148 at the top, both synthesized at the slow corner for an 800 ps
-clock) and from the first floorplan and placement runs of both levels. No
-level has been routed yet, so every timing and IR-drop figure on this page
-is still planned.
+clock) and from the first floorplan and placement runs of both levels. The
+figures measured since, on the routed levels, are in runs/, and the
+README's targets table names the run behind each.
 
 Grids
 -----
@@ -204,9 +204,10 @@ Pins
 =======  =====  ===============================================  ========
 Edge     Layer  Ports                                            Count
 =======  =====  ===============================================  ========
-north    M5     ``disp_*`` west of the middle, ``clk`` at the    479
+north    M5     ``free_*`` west of the middle, ``clk`` at the    479
                 middle (x = 156.168 um) with ``rst_n`` beside
-                it, ``free_*`` east
+                it, ``disp_*`` east; in each group the
+                control bits nearest the middle
 east     M4     ``res_alloc_*``, ``res_kill_*``, ``res_br_*``,   215
                 ``res_ld_*``, on the north half of the edge
 south    M5     ``lsu_*``                                        120
@@ -215,7 +216,14 @@ west     M4     ``ring_*``, ``ring_clk`` and ``ring_rst_n`` on   68 and
                                                                  ports
 =======  =====  ===============================================  ========
 
-The north and south pins keep 5 um from each corner.
+The north and south pins keep 5 um from each corner. The merge is placed
+west of the middle and the tag state east of it, so the free return's pins
+are on the west half and dispatch's on the east. The dispatch ready rule
+reads ``disp_valid``, ``disp_branch`` and ``disp_load`` late in the cycle,
+so these pins, ``disp_ready`` and the free return's ``free_credit`` and
+``free_valid`` stand next to the clock pin, with the record fields further
+out. With the control bits at the west end of the edge instead, the ready
+path spent 93 ps in wire buffers (runs/closure.rst).
 
 Power grid
 ~~~~~~~~~~
@@ -228,16 +236,22 @@ straps at its M6 pins. Every M6 to M7 via array uses a cut pitch of 0.08 um,
 because the default cuts stand 34 nm apart where the kit's rule asks for
 45 nm.
 
-The specification allows 3% of static IR drop on each rail. The drops of the
-two levels add, so each level is held to 1.5%, which is 9.5 mV of the
-0.63 V supply at the slow corner. Each bank's own analysis runs from its M6
-pins, with 2 mW for each SRAM. In the top's analysis each bank instance
-draws the total power of that bank's own sign-off run, its two SRAMs' 4 mW
-included, so the top's straps carry the current of all eight banks as well
-as the top's own cells. This is how the sign-off command loads a hardened
-block unless told otherwise, and the top's sign-off configuration relies on
-it, setting no power of its own for the banks. It shows only in the top's full sign-off run, which has not been made
-yet.
+The specification allows 3% of static IR drop on each rail, assuming 2 mW
+for each SRAM. The drops of the two levels add, so each level is held to
+1.5%, which is 9.5 mV of the 0.63 V supply at the slow corner.
+
+Both levels load the SRAMs more heavily than the specification assumes, as
+a margin. The bank's own analysis runs from its M6 pins and takes each
+SRAM's power from its Liberty view at the bench's workload activity, which
+gave 8.6 mW a macro (17.2 mW for the two) in the bank's whole run, about
+four times the 2 mW assumed. In the top's analysis each bank instance draws
+the total power of that run, 24.6 mW with the SRAMs' 17.2 mW, stated as
+``macro_mw.rob_bank`` in the top's sign-off configuration, so the top's
+straps carry the current of all eight banks as well as the top's own cells.
+The SRAMs inside the banks are not instances of the top, so each bank's
+current is counted once. On the specification's basis a bank would draw
+11.4 mW (24.6 - 17.2 + 4). The figures of both levels are in the README's
+targets table.
 
 Clock
 -----
