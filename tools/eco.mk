@@ -35,26 +35,42 @@ tclsh scripts/eco_count.tcl $(call eco_start,$(1))/6_final.def $(call eco_out,$(
   $(ECO_CHANGE_LIMIT) "$(ECO_UNCOUNTED)" $(call eco_out,$(1))/count.txt "$(1) round $(ECO_ROUND)"
 endef
 
-# $(call eco_view,CORNER,FLOW_CORNER,SETTINGS): abstract and timing view of
-# the bank's round, one corner a session, as the layout makes them
+# $(call eco_view,LEVEL,CORNER,FLOW_CORNER,SETTINGS): abstract and timing
+# view of a level's round, one corner a session, as the layout makes them
 define eco_view
-$(call eco_flow,rob_bank,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-  CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
-  VIEW_DATABASE=$(call eco_results,rob_bank)/6_final.odb VIEW_SPEF=$(call eco_results,rob_bank)/6_final.spef \
-  VIEW_LIBERTY=$(CURDIR)/$(call eco_out,rob_bank)/rob_bank_$(1).lib $(3))
+$(call eco_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+  CORNER=$(3) VIEW_CORNER=$(2) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(call eco_results,$(1))/6_final.odb VIEW_SPEF=$(call eco_results,$(1))/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/$(call eco_out,$(1))/$(1)_$(2).lib $(4))
 endef
 
-.PHONY: eco-bank eco-views-bank eco-top
+.PHONY: eco-bank eco-views-bank eco-top eco-views-top
 
 eco-bank:
 	$(call eco_round,rob_bank,)
 
 eco-views-bank:
-	$(call eco_view,FF,BC,)
-	$(call eco_view,TT,TC,)
-	$(call eco_view,SS,WC,VIEW_LEF=$(CURDIR)/$(call eco_out,rob_bank)/rob_bank.lef)
+	$(call eco_view,rob_bank,FF,BC,)
+	$(call eco_view,rob_bank,TT,TC,)
+	$(call eco_view,rob_bank,SS,WC,VIEW_LEF=$(CURDIR)/$(call eco_out,rob_bank)/rob_bank.lef)
 
 # The top's round reads the views and GDS of the bank's round of the same
 # number, in place of the frozen bank's
+ECO_BANK_VIEWS = $(CURDIR)/$(call eco_out,rob_bank)
+
 eco-top:
-	$(call eco_round,rob_top,BANK_VIEWS=$(CURDIR)/$(call eco_out,rob_bank))
+	$(call eco_round,rob_top,BANK_VIEWS=$(ECO_BANK_VIEWS))
+
+# The top's views read the bank's round views of the same corner
+eco-views-top:
+	$(call eco_view,rob_top,FF,BC,BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_LIBS=$(ECO_BANK_VIEWS)/rob_bank_FF.lib)
+	$(call eco_view,rob_top,TT,TC,BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_LIBS=$(ECO_BANK_VIEWS)/rob_bank_TT.lib)
+	$(call eco_view,rob_top,SS,WC,BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_LIBS=$(ECO_BANK_VIEWS)/rob_bank_SS.lib \
+	  VIEW_LEF=$(CURDIR)/$(call eco_out,rob_top)/rob_top.lef)
+
+# Views of a finished round for its hand-off set, all corners at once
+build/rob_bank/eco%/rob_bank_SS.lib: build/rob_bank/eco%/final.gds flow/common/views.tcl
+	$(MAKE) eco-views-bank ECO_ROUND=$*
+
+build/rob_top/eco%/rob_top_SS.lib: build/rob_top/eco%/final.gds build/rob_bank/eco%/rob_bank_SS.lib flow/common/views.tcl
+	$(MAKE) eco-views-top ECO_ROUND=$*
