@@ -2,54 +2,118 @@ Integration notes
 =================
 
 gumweed-rob is delivered as one hardened block, ``rob_top``, with its eight
-``rob_bank`` partitions inside. Each core carries one copy. These notes give
-what the core's integration must connect and guarantee. The ports themselves,
-and the cycle of every transfer, are in the Interfaces document.
+``rob_bank`` partitions inside. Each core carries one copy. It ships in two
+revisions with the same function, floorplan, pins, macros and clock tree:
+
+==========  ==========  ==============================  ========================
+Revision    ``clk``     Layout                          Sign-off configuration
+==========  ==========  ==============================  ========================
+1.20 GHz    833.3 ps    the frozen routed levels        ``rob_bank``, ``rob_top``
+1.25 GHz    800 ps      the last timing ECO round on    ``rob_bank_1250``,
+                        the frozen routed levels        ``rob_top_1250``
+==========  ==========  ==============================  ========================
+
+These notes give what the core's integration must connect and guarantee. The
+ports themselves, and the cycle of every transfer, are in the Interfaces
+document. Sizes and the derivation of every budget are in the Floorplan
+document.
 
 Pins and budgets
 ----------------
 
-Every port is registered inside the block. The budgets below are the share
-of the period spent outside the block, at the slow corner, and are
-fractions of the period so that they hold for both revisions.
+Every port is registered inside the block. The budgets below are the time
+spent outside the block, at the slow corner. The constraints give them as
+shares of the core period, so the 1.25 GHz revision keeps the shares and the
+times shrink with the period.
 
-==================  =====  =================  =====  ========================
-Interface           Edge   Ports              Dir    Outside the block
-==================  =====  =================  =====  ========================
-dispatch            north  ``disp_*``         in     45%
-dispatch ready and  north  ``disp_ready``,    out    50%
+==================  =====  =================  =====  =====  ==========  ==========
+Interface           Edge   Ports              Dir    Share  1.20 GHz    1.25 GHz
+==================  =====  =================  =====  =====  ==========  ==========
+dispatch            north  ``disp_*``         in     45%    375.0 ps    360.0 ps
+dispatch ready and  north  ``disp_ready``,    out    50%    416.7 ps    400.0 ps
 entry numbers              ``disp_entry*``
-free return         north  ``free_*``         out    50%
-credits             north  ``free_credit``    in     45%
-resolutions, kill   east   ``res_br_*``,      in     65%
+free return         north  ``free_*``         out    50%    416.7 ps    400.0 ps
+credits             north  ``free_credit``    in     45%    375.0 ps    360.0 ps
+resolutions, kill   east   ``res_br_*``,      in     65%    541.6 ps    520.0 ps
                            ``res_ld_*``,
                            ``res_kill_*``
-tag allocation      east   ``res_alloc_*``    out    65%
-load-store output   south  ``lsu_*``          out    40%
-configuration ring  west   ``ring_in_*``,     both   4 ns, in both modes
+tag allocation      east   ``res_alloc_*``    out    65%    541.6 ps    520.0 ps
+load-store output   south  ``lsu_*``          out    40%    333.3 ps    320.0 ps
+scan, functional    north  ``scan_*``,        both   50%    416.7 ps    400.0 ps
+                    south  ``scan_en``
+                    west
+configuration ring  west   ``ring_in_*``,     both   n/a    4 ns        4 ns
                            ``ring_out_*``
-scan                any    ``scan_*``         both   50%
-==================  =====  =================  =====  ========================
+==================  =====  =================  =====  =====  ==========  ==========
 
-In ``shift`` mode every port other than the ring's carries half the shift
-period outside. The budgets count from the mean clock arrival at the block's
-registers, with every input driven by a ``BUFx4_ASAP7_75t_L`` and every
-output loaded with 5 fF. The core clock enters at the middle of the north edge and
-``ring_clk`` on the west edge. Pin counts and the outline are in the
-Floorplan document.
+In ``shift`` mode every port other than the ring's carries half the 10 ns
+shift period outside, and the ring ports keep their 4 ns. The budgets count
+from the mean clock arrival at the block's registers, with every input
+driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. Each
+bank's scan ports sit on the top edge nearest to that bank, north for the
+north row and south for the south row. The top's own ``clk`` chains come out
+on the north edge, and ``scan_en`` and the ring's chain on the west edge. The
+ring's chain is timed on ``ring_clk`` with half its period (5 ns) outside.
 
-Clocks and resets
------------------
+The banks' own pins face the top's north band. Their budgets are the top's
+register, repeated wire and skew outside the pin, which are cell and wire
+delays and not shares of the period, so they are the same in both
+revisions. Only the scan ports follow the period.
+
+==================================  =====  ===========  ===========
+Bank ports                          Dir    1.20 GHz     1.25 GHz
+==================================  =====  ===========  ===========
+``wr_*``, ``take_*``, ``rst_n``     in     310 ps       310 ps
+``bc_*`` (broadcast)                in     525 ps       525 ps
+``cand_*`` (candidates)             out    240 ps       240 ps
+``scan_*``, functional              both   486.7 ps     470.0 ps
+``scan_*``, shift                   both   5,070 ps     5,070 ps
+==================================  =====  ===========  ===========
+
+Clocks and latency
+------------------
 
 ``clk`` is the core clock, at 1.20 GHz in the first revision and 1.25 GHz
-in the second, where it comes from the bin's own PLL. ``ring_clk`` runs at
-100 MHz with no phase relation to ``clk``. Both run at 100 MHz in scan
-shift.
+in the second, where it comes from the bin's own PLL. It enters at the
+middle of the north edge. ``ring_clk`` runs at 100 MHz with no phase
+relation to ``clk`` and enters on the west edge. Both run at 100 MHz in scan
+shift. Every clock is timed with 25 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation.
+
+The timing views carry each level's insertion delay, so the chip's tree can
+balance ``clk`` at the block's pin against them. The figures measured so far
+are all of the 1.20 GHz layouts of commit f7be74e:
+
+==================================  ==================  ==================================
+Figure                              Value               Run
+==================================  ==================  ==================================
+bank, mean register arrival         177.0 ps SS,        bank whole sign-off run
+                                    128.3 ps TT,
+                                    101.3 ps FF
+bank, skew between registers        15.5 ps             bank whole sign-off run
+top, own registers at SS            171 to 404 ps       full-pass routed stage report
+top, bank registers at SS           320 to 405 ps       full-pass routed stage report
+bank registers from the top's mean  within 3.5 ps SS,   ``make clock-report
+                                    2.8 ps FF           CHECK_STAGE=final``
+==================================  ==================  ==================================
+
+The top's clock latency and skew as sign-off measures them are to be filled
+from the whole sign-off run of the freeze commit. The ECO rounds leave the
+clock tree as it is, which ``rob_top_1250`` and ``rob_bank_1250`` hold in
+their frozen check, so the 1.25 GHz latencies differ only by the parasitics
+of the nets that a round routed again. The 1.25 GHz latencies are to be
+filled from the whole sign-off run of the freeze commit.
+
+Resets
+------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time,
-in any order, and for any length. Each is synchronized inside the block. No
-sequence between them is needed, and a reset of either domain alone is
-supported, as the Clocks, resets and test document describes.
+in any order, and for any length. Each is synchronized inside the block, and
+the constraints bound only the wire from each pin to its synchronizers
+(800 ps in both revisions), with no hold check. No sequence between them is
+needed, and a reset of either domain alone is supported, as the Clocks,
+resets and test document describes. While a domain is in reset its ports
+accept nothing.
 
 Obligations on rename
 ---------------------
@@ -128,34 +192,152 @@ configuration from the ring again, and dispatch stays held until it has.
 Scan
 ----
 
-``rob_top`` has ``8 * BANK_CHAINS + TOP_CHAINS`` scan chains, 31 at 48
-entries. The bank chains come first, bank 0 lowest, then the
-top's own. The last chain is the ring's and shifts on ``ring_clk``, and
-every other chain shifts on ``clk``. ``scan_en`` is timed on ``clk`` and
-reaches both domains. Each chain holds at most 1,500 flops of one clock
-domain, so no lockup latches are needed at the block's edge either.
+``scan_en`` is active high, static in functional operation, and switches
+only while the clocks are stopped. It reaches both domains and is timed on
+``clk``. Every chain holds flops of one clock domain, all clocked on the
+rising edge, so no lockup latches are needed at the block's edge.
+
+``rob_top`` brings out 31 chains on ``scan_in`` and ``scan_out``. The bank
+chains come first: chain ``3k + j`` is chain ``j`` of ``u_bank_k``. Then
+come the top's own chains, with the ring's chain last. The lengths below are
+from ``make scan-shift CHECK_STAGE=final`` on the layouts of f7be74e
+(first full pass), which shifted every chain through the top's pins.
+
+===========  ============  ==================  =========================
+Chains       Clock         Flops a chain       Source
+===========  ============  ==================  =========================
+0 to 23      ``clk``       1,381 or 1,382      three in each bank
+24 to 29     ``clk``       1,277 or 1,278      the top's core logic
+30           ``ring_clk``  56                  the configuration ring
+===========  ============  ==================  =========================
+
+That is 40,875 scan flops in all. The longest chain shifts in 13.8 us at
+100 MHz. Each chain's order, and whether ``scan_out`` shows the shifted bit
+or its complement, is in the scan chain file of the hand-off set. The ECO
+rounds keep every register and its place on its chain, and the 1.25 GHz
+chain files are traced from the rounds' own layouts.
+
+How the banks sit in the top
+----------------------------
+
+The top places the eight banks in two rows of four, all unmirrored, with
+their pins facing north toward the band that holds dispatch, the tags and
+the merge. ``u_bank_0`` to ``u_bank_3`` form the north row from west to
+east, and ``u_bank_4`` to ``u_bank_7`` the south row below them. Channels
+between the banks are 11.964 um across and 11.952 um between the rows, and
+hold repeaters only. The ring sits in a strip on the west edge, the
+resolution input in a strip on the east edge, and the load-store output
+registers in a band on the south edge. Each bank owns M1 to M6 inside its
+outline, and the top routes over the banks on M7.
+
+==================  ============================
+Item                Size
+==================  ============================
+bank                62.100 x 92.880 um
+top die             312.336 x 267.840 um
+north band          60.080 um
+south band          10.048 um
+west strip          8.016 um
+east strip          20.028 um
+==================  ============================
 
 Power
 -----
 
-The block is fed on its M7 straps. Its own static IR drop is held to 3% of
-the supply, shared equally between the banks and the top, with 2 mW assumed
-for each of the 16 SRAM macros. Any drop in the chip's grid above the block
-comes on top of that.
+The block is fed on the top's M7 straps, 0.544 um wide with VDD and VSS
+1.6 um apart and a pair every 8.64 um. Each bank's M6 straps join them. The
+block's own static IR drop is held to 3% of the supply, shared equally
+between the bank and the top (1.5% each, 9.5 mV of the 0.63 V supply at
+SS). Any drop in the chip's grid above the block comes on top of that.
 
-Hand-off views
---------------
+The specification assumes 2 mW for each of the 16 SRAM macros. We keep the
+SRAMs' Liberty power instead, which at the workload is 8.6 mW a macro in the
+bank's whole sign-off run, as a margin in the drop. The top loads each bank
+instance with that run's whole power, 24.6 mW of which 17.2 mW is in the
+two SRAMs.
 
-Both revisions are handed off at both levels:
+===========================  ==========  =====================================
+Figure                       Value       Run
+===========================  ==========  =====================================
+bank power at the workload   24.6 mW     bank whole sign-off run, f7be74e
+bank static IR drop          1.25%       bank whole sign-off run, f7be74e
+top static IR drop           not run     see below
+===========================  ==========  =====================================
 
-* GDS
-* LEF abstract
-* Liberty timing views at the slow and fast corners
-* the routed netlist
-* SPEF at each corner
-* the SDC of each mode
+The top's drop at 1.20 GHz is to be filled from the whole sign-off run of
+the freeze commit. At 1.25 GHz ``rob_top_1250`` loads each bank with the
+power of the bank's own 1.25 GHz run, and the power and drop of both levels
+at 1.25 GHz are to be filled from the whole sign-off run of the freeze
+commit.
 
-The 1.25 GHz revision also brings its ECO scripts and the record of each
-ECO round. The SRAM macros have a typical timing view only, so every arc in
-the Liberty views that passes through an SRAM is an estimate. None of these
-views has been built yet.
+Hand-off sets
+-------------
+
+``make handoff`` builds a set for each level and revision in
+``build/handoff/REVISION/LEVEL`` (``1200`` or ``1250``). ``make
+handoff-bank handoff-top`` builds the 1.20 GHz sets from the frozen layout,
+and ``make handoff-bank-1250 handoff-top-1250`` the 1.25 GHz sets from the
+last ECO round of each level, or from round N with ``HANDOFF_ROUND=N``. The
+1.25 GHz targets stop with a message when that round has not been run.
+
+=====================  =======================================================
+File                   Contents
+=====================  =======================================================
+``LEVEL.gds``          layout
+``LEVEL.lef``          abstract
+``LEVEL_SS.lib``,      timing views at SS, TT and FF, each written in a
+``_TT``, ``_FF``       session of its own at the revision's period
+``LEVEL.v``            routed netlist, without fill, taps and end caps
+``LEVEL.def``          routed DEF
+``LEVEL.spef``         extracted parasitics
+``LEVEL.sdc``          the constraints, one file for both modes
+``LEVEL_func.sdc``,    each mode's constraints at the revision's period, as
+``LEVEL_shift.sdc``    the timer holds them on the routed level
+``LEVEL_scan.txt``     scan chains: clock, edge, length, polarity and order
+``signoff.txt``        verdict and figures of the revision's sign-off run,
+                       or a line saying that no run was found
+``eco/``               1.25 GHz only: every round's count of changed
+                       instances and its report, and the round's scripts
+``README.txt``         the commit, the layout and the clock periods of the set
+``SHA256SUMS``         checksums of every file in the set
+=====================  =======================================================
+
+``LEVEL.sdc`` selects its mode by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+and the core period by ``CORE_PERIOD_PS``, and counts its port budgets from
+the mean clock arrival once the tree is built. The mode files are that file
+read on the routed level with its parasitics and written out by OpenROAD's
+``write_sdc``, in ps and fF. Their port delays name a register clock pin as
+reference, the one nearest the mean arrival at SS, TT and FF together.
+
+ASAP7's extraction rules hold one set of resistance and capacitance, with
+no corner of their own, so one SPEF serves all three corners, and the
+corners differ only in the cells' Liberty. Sign-off extracts the same way:
+the bank's whole run read 18.14 pF of wire capacitance at SS, TT and FF
+alike.
+
+The SRAM macros have a typical timing view only, so every arc in the
+Liberty views that passes through an SRAM is an estimate. ``signoff.txt``
+also says whether the set's GDS and DEF are the files that the run judged.
+
+Not checked
+-----------
+
+* The top at 1.20 GHz is not signed off. Its open items are in the sign-off
+  pending list, and its verdict is to be filled from the whole sign-off run
+  of the freeze commit.
+* No 1.25 GHz sign-off run has been made at either level, and no ECO round
+  has been recorded. The changed instances and worst slack of each round,
+  and both levels' verdicts, are to be filled from the whole sign-off run
+  of the freeze commit.
+* The timing views are not compared with flat timing of the routed levels
+  at 1.25 GHz. Sign-off times the top with the bank's views as given and
+  does not judge them against the bank's layout, and the project's flat
+  timing has been run at 1.20 GHz only.
+* The mode files are written by the timer and not read back by sign-off,
+  which reads ``LEVEL.sdc`` itself.
+* Crosstalk is not analysed, because the timer has no noise analysis.
+  Current density is not judged, because ASAP7 states no current limits.
+* The drop in the chip's grid above the block, and the block's power at
+  1.25 GHz, are left to the chip's own analysis and to the 1.25 GHz runs.
+* Scan is checked by shifting every chain in simulation and by tracing it
+  in the routed layout. No test patterns or fault coverage have been made.

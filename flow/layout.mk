@@ -82,10 +82,10 @@ BANK_RESULTS := $(call layout_results,rob_bank)
 TOP_RESULTS := $(call layout_results,rob_top)
 
 .PHONY: place-bank place-top cts-bank cts-top grt-bank grt-top route-bank route-top \
-        final-bank final-top views-bank views-top handoff-bank handoff-top pictures check-floorplan \
+        final-bank final-top views-bank views-top pictures check-floorplan \
         check-layout check-layout-case
 
-LAYOUT_GOALS += handoff-bank handoff-top pictures
+LAYOUT_GOALS += pictures
 CI_GOALS += place-bank place-top check-floorplan route-bank route-top check-layout check-layout-case
 
 # The early sign-off runs on the placed levels
@@ -139,18 +139,6 @@ build/rob_bank/rob_bank_SS.lib: build/rob_bank/final.gds flow/common/views.tcl
 	$(call layout_view,rob_bank,TT,TC,)
 	$(call layout_view,rob_bank,SS,WC,VIEW_LEF=$(CURDIR)/build/rob_bank/rob_bank.lef)
 
-# Hand-off set: GDS, abstract, timing views, netlist, parasitics, constraints
-handoff-bank: build/rob_bank/rob_bank_SS.lib
-	rm -rf build/handoff/rob_bank
-	mkdir -p build/handoff/rob_bank
-	cp build/rob_bank/final.gds build/handoff/rob_bank/rob_bank.gds
-	cp build/rob_bank/rob_bank.lef build/rob_bank/rob_bank_SS.lib build/rob_bank/rob_bank_TT.lib \
-	  build/rob_bank/rob_bank_FF.lib build/handoff/rob_bank/
-	cp $(BANK_RESULTS)/6_final.v build/handoff/rob_bank/rob_bank.v
-	cp $(BANK_RESULTS)/6_final.spef build/handoff/rob_bank/rob_bank.spef
-	cp constraints/rob_bank.sdc build/handoff/rob_bank/rob_bank.sdc
-	cd build/handoff/rob_bank && sha256sum * > SHA256SUMS
-
 
 ## top
 
@@ -195,17 +183,6 @@ build/rob_top/rob_top_SS.lib: build/rob_top/final.gds flow/common/views.tcl
 	$(call layout_view,rob_top,TT,TC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_TT.lib)
 	$(call layout_view,rob_top,SS,WC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_SS.lib \
 	  VIEW_LEF=$(CURDIR)/build/rob_top/rob_top.lef)
-
-handoff-top: build/rob_top/rob_top_SS.lib
-	rm -rf build/handoff/rob_top
-	mkdir -p build/handoff/rob_top
-	cp build/rob_top/final.gds build/handoff/rob_top/rob_top.gds
-	cp build/rob_top/rob_top.lef build/rob_top/rob_top_SS.lib build/rob_top/rob_top_TT.lib \
-	  build/rob_top/rob_top_FF.lib build/handoff/rob_top/
-	cp $(TOP_RESULTS)/6_final.v build/handoff/rob_top/rob_top.v
-	cp $(TOP_RESULTS)/6_final.spef build/handoff/rob_top/rob_top.spef
-	cp constraints/rob_top.sdc build/handoff/rob_top/rob_top.sdc
-	cd build/handoff/rob_top && sha256sum * > SHA256SUMS
 
 
 ## pictures and checks

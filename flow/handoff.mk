@@ -1,0 +1,166 @@
+# Hand-off sets of both revisions at both levels, in build/handoff/REVISION/LEVEL
+#
+# The 1.20 GHz sets come from the frozen layout, the 1.25 GHz sets from the
+# last ECO round. Views of a round are made by the router (tools/eco.mk).
+
+.PHONY: handoff handoff-bank handoff-top handoff-bank-1250 handoff-top-1250
+
+LAYOUT_GOALS += handoff-bank handoff-top
+
+handoff: handoff-bank handoff-top handoff-bank-1250 handoff-top-1250
+
+
+## generated parts of a set
+
+# $(call handoff_sdc,LEVEL,MODE,DEF,SPEF,PERIOD,LEF,LIB_STEM): one mode's
+# constraints as the timer reads them on the routed level. An empty PERIOD
+# keeps the constraints' own clock. LEF and LIB_STEM (LIB_STEM then CORNER.lib)
+# bring the block's views at the top.
+define handoff_sdc
+env $(if $(5),CORE_PERIOD_PS=$(5),-u CORE_PERIOD_PS) SIGNOFF_MODE=$(2) \
+  SDC_LEFS="$(CHECK_CELL_LEFS) $(6)" SDC_DEF=$(3) SDC_SPEF=$(4) SDC_FILE=constraints/$(1).sdc SDC_OUT=$@ \
+  SDC_LIBS_SS="$(call check_libs,SS) $(if $(7),$(7)SS.lib)" \
+  SDC_LIBS_TT="$(call check_libs,TT) $(if $(7),$(7)TT.lib)" \
+  SDC_LIBS_FF="$(call check_libs,FF) $(if $(7),$(7)FF.lib)" \
+  openroad -exit -no_init scripts/effective_sdc.tcl > $(basename $@).log 2>&1 \
+  || { tail -5 $(basename $@).log; exit 1; }
+@grep '^effective_sdc' $(basename $@).log
+endef
+
+# $(call handoff_scan,DEF,LEF,BLOCKS): chains of a routed level
+define handoff_scan
+CHAIN_LEFS="$(CHECK_CELL_LEFS) $(2)" CHAIN_DEF=$(1) CHAIN_BLOCKS="$(3)" CHAIN_OUT=$@ \
+  openroad -exit -no_init scripts/scan_chains.tcl > $(basename $@).log 2>&1 \
+  || { grep '^scan_chains' $(basename $@).log; tail -3 $(basename $@).log; exit 1; }
+@grep '^scan_chains: .* has' $(basename $@).log
+endef
+
+REGFILE_LEF = $(ASAP7)/lef/fakeregfile_64x64.lef
+handoff_spef = build/$(1)/flow/results/asap7/$(1)/base/6_final.spef
+
+# $(call handoff_parts,FOLDER,LEVEL): what make builds for a set, with the
+# slow view standing for all views, which are written together
+handoff_parts = $(1)/$(2)_SS.lib $(1)/$(2)_func.sdc $(1)/$(2)_shift.sdc $(1)/$(2)_scan.txt
+handoff_files = $(call handoff_parts,$(1),$(2)) $(1)/$(2)_TT.lib $(1)/$(2)_FF.lib $(1)/$(2).lef
+
+
+## assembly
+
+handoff_label = $(if $(filter 1200,$(1)),1.20,1.25) GHz
+
+# $(call handoff_set,LEVEL,REVISION,FILES,GDS,DEF,NETLIST,SPEF): a fresh set
+define handoff_set
+rm -rf build/handoff/$(2)/$(1)
+mkdir -p build/handoff/$(2)/$(1)
+cp $(4) build/handoff/$(2)/$(1)/$(1).gds
+cp $(5) build/handoff/$(2)/$(1)/$(1).def
+cp $(6) build/handoff/$(2)/$(1)/$(1).v
+cp $(7) build/handoff/$(2)/$(1)/$(1).spef
+cp constraints/$(1).sdc $(3) build/handoff/$(2)/$(1)/
+endef
+
+# $(call handoff_close,LEVEL,REVISION,RUN,LAYOUT,SOURCES): notes and
+# checksums. The sign-off run need not exist. SOURCES are the layout files
+# to compare with the ones that the run judged.
+define handoff_close
+python3 scripts/handoff_notes.py build/handoff/$(2)/$(1) $(1) "$(call handoff_label,$(2))" \
+  build/signoff/$(3)/report.json "$(4)" $(5)
+cd build/handoff/$(2)/$(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+@echo "$(1), $(call handoff_label,$(2)): build/handoff/$(2)/$(1), sign-off: $$(sed -n 3p build/handoff/$(2)/$(1)/signoff.txt)"
+endef
+
+
+## 1.20 GHz
+
+BANK_1200_PARTS := $(call handoff_parts,build/rob_bank,rob_bank)
+TOP_1200_PARTS := $(call handoff_parts,build/rob_top,rob_top)
+
+handoff-bank: $(BANK_1200_PARTS)
+	$(call handoff_set,rob_bank,1200,$(call handoff_files,build/rob_bank,rob_bank),build/rob_bank/final.gds,build/rob_bank/final.def,\
+	  build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v,$(call handoff_spef,rob_bank))
+	$(call handoff_close,rob_bank,1200,rob_bank,the frozen layout,build/rob_bank/final.gds build/rob_bank/final.def)
+
+handoff-top: $(TOP_1200_PARTS)
+	$(call handoff_set,rob_top,1200,$(call handoff_files,build/rob_top,rob_top),build/rob_top/final.gds,build/rob_top/final.def,\
+	  build/rob_top/flow/results/asap7/rob_top/base/6_final.v,$(call handoff_spef,rob_top))
+	$(call handoff_close,rob_top,1200,rob_top,the frozen layout,build/rob_top/final.gds build/rob_top/final.def)
+
+build/rob_bank/rob_bank_func.sdc build/rob_bank/rob_bank_shift.sdc: build/rob_bank/rob_bank_%.sdc: \
+    build/rob_bank/final.gds constraints/rob_bank.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_bank,$*,build/rob_bank/final.def,$(call handoff_spef,rob_bank),,$(REGFILE_LEF),)
+
+build/rob_top/rob_top_func.sdc build/rob_top/rob_top_shift.sdc: build/rob_top/rob_top_%.sdc: \
+    build/rob_top/final.gds build/rob_bank/rob_bank_SS.lib constraints/rob_top.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_top,$*,build/rob_top/final.def,$(call handoff_spef,rob_top),,\
+	  build/rob_bank/rob_bank.lef,build/rob_bank/rob_bank_)
+
+build/rob_bank/rob_bank_scan.txt: build/rob_bank/final.gds scripts/scan_chains.tcl
+	$(call handoff_scan,build/rob_bank/final.def,$(REGFILE_LEF),)
+
+build/rob_top/rob_top_scan.txt: build/rob_top/final.gds build/rob_bank/rob_bank_scan.txt scripts/scan_chains.tcl
+	$(call handoff_scan,build/rob_top/final.def,build/rob_bank/rob_bank.lef,rob_bank=build/rob_bank/rob_bank_scan.txt)
+
+
+## 1.25 GHz
+
+# The last round that the bank has made, unless HANDOFF_ROUND names one.
+# The top's round of the same number read that round's bank views.
+HANDOFF_ROUND ?= $(lastword $(sort $(patsubst build/rob_bank/eco%/final.gds,%,\
+  $(wildcard build/rob_bank/eco[1-9]/final.gds))))
+
+# A round's layout comes only from its own run (make eco-bank, eco-top)
+build/rob_bank/eco%/final.gds:
+	@echo "handoff: $@ is missing; run the bank's ECO round first (make eco-bank ECO_ROUND=$*)"; exit 1
+build/rob_top/eco%/final.gds:
+	@echo "handoff: $@ is missing; run the top's ECO round first (make eco-top ECO_ROUND=$*)"; exit 1
+
+ifeq ($(HANDOFF_ROUND),)
+handoff-bank-1250 handoff-top-1250:
+	@echo "$@: no ECO round has been made (no build/rob_bank/eco1/final.gds); run make eco-bank and make eco-top first"
+	@exit 1
+else
+
+BANK_ROUND := build/rob_bank/eco$(HANDOFF_ROUND)
+TOP_ROUND := build/rob_top/eco$(HANDOFF_ROUND)
+BANK_1250_PARTS := $(call handoff_parts,$(BANK_ROUND),rob_bank)
+TOP_1250_PARTS := $(call handoff_parts,$(TOP_ROUND),rob_top)
+
+# $(call handoff_eco,LEVEL,SET): every round's record up to the handed-off
+# one, and the scripts of the rounds
+define handoff_eco
+mkdir -p $(2)/eco
+for round in $$(seq 1 $(HANDOFF_ROUND)); do \
+  cp build/$(1)/eco$$round/count.txt $(2)/eco/round$${round}_count.txt && \
+  cp build/$(1)/flow/reports/asap7/$(1)/eco$$round/eco_round.txt $(2)/eco/round$${round}_report.txt || exit 1; \
+done
+cp --parents flow/eco/round.tcl flow/eco.mk tools/eco.mk tools/eco_repair.tcl scripts/eco_count.tcl $(2)/eco/
+endef
+
+handoff-bank-1250: $(BANK_1250_PARTS)
+	$(call handoff_set,rob_bank,1250,$(call handoff_files,$(BANK_ROUND),rob_bank),$(BANK_ROUND)/final.gds,$(BANK_ROUND)/final.def,\
+	  $(BANK_ROUND)/rob_bank.v,$(BANK_ROUND)/rob_bank.spef)
+	$(call handoff_eco,rob_bank,build/handoff/1250/rob_bank)
+	$(call handoff_close,rob_bank,1250,rob_bank_1250,ECO round $(HANDOFF_ROUND) ($(BANK_ROUND)),$(BANK_ROUND)/final.gds $(BANK_ROUND)/final.def)
+
+handoff-top-1250: $(TOP_1250_PARTS)
+	$(call handoff_set,rob_top,1250,$(call handoff_files,$(TOP_ROUND),rob_top),$(TOP_ROUND)/final.gds,$(TOP_ROUND)/final.def,\
+	  $(TOP_ROUND)/rob_top.v,$(TOP_ROUND)/rob_top.spef)
+	$(call handoff_eco,rob_top,build/handoff/1250/rob_top)
+	$(call handoff_close,rob_top,1250,rob_top_1250,ECO round $(HANDOFF_ROUND) ($(TOP_ROUND)),$(TOP_ROUND)/final.gds $(TOP_ROUND)/final.def)
+
+$(BANK_ROUND)/rob_bank_func.sdc $(BANK_ROUND)/rob_bank_shift.sdc: $(BANK_ROUND)/rob_bank_%.sdc: \
+    $(BANK_ROUND)/final.gds constraints/rob_bank.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_bank,$*,$(BANK_ROUND)/final.def,$(BANK_ROUND)/rob_bank.spef,$(ECO_PERIOD_PS),$(REGFILE_LEF),)
+
+$(TOP_ROUND)/rob_top_func.sdc $(TOP_ROUND)/rob_top_shift.sdc: $(TOP_ROUND)/rob_top_%.sdc: \
+    $(TOP_ROUND)/final.gds $(BANK_ROUND)/rob_bank_SS.lib constraints/rob_top.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_top,$*,$(TOP_ROUND)/final.def,$(TOP_ROUND)/rob_top.spef,$(ECO_PERIOD_PS),\
+	  $(BANK_ROUND)/rob_bank.lef,$(BANK_ROUND)/rob_bank_)
+
+$(BANK_ROUND)/rob_bank_scan.txt: $(BANK_ROUND)/final.gds scripts/scan_chains.tcl
+	$(call handoff_scan,$(BANK_ROUND)/final.def,$(REGFILE_LEF),)
+
+$(TOP_ROUND)/rob_top_scan.txt: $(TOP_ROUND)/final.gds $(BANK_ROUND)/rob_bank_scan.txt scripts/scan_chains.tcl
+	$(call handoff_scan,$(TOP_ROUND)/final.def,$(BANK_ROUND)/rob_bank.lef,rob_bank=$(BANK_ROUND)/rob_bank_scan.txt)
+
+endif
