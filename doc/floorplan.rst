@@ -287,8 +287,9 @@ top register, clock to output            55      a fast flop into a light load
 first repeater                           40      a strong buffer onto the wire
 wire, north band to the farthest bank    185     about 300 um
 wire, east strip to ``u_bank_4``         290     about 470 um
-broadcast validation                     150     the 32-to-1 lookup and the
-                                                 priority of the kill
+broadcast validation                     150     an and-or of the one-hot tag
+                                                 with registered tag vectors,
+                                                 and the priority of the kill
 top register setup after a wire          25      a slow input edge
 skew between top and bank registers      30      the tree is balanced to the
                                                  bank clock pins

@@ -11,11 +11,13 @@ Resolution to free
 =====  ===============  ======================================================
 Cycle  Where            Work
 =====  ===============  ======================================================
-0      top, east strip  ``res_*`` into the input registers
-1      top to bank      validation against the tag state (a 32-to-1 lookup),
-                        then the wire into every bank's ``bc_`` registers; the
-                        same result is registered in the north band as the
-                        top's own copy of the broadcast
+0      top, east strip  ``res_*`` into the input registers, each tag also
+                        decoded to one-hot
+1      top to bank      validation against the tag state (an and-or of the
+                        one-hot tag with registered tag vectors), then the
+                        wire into every bank's ``bc_`` registers; the same
+                        result is registered in the north band as the top's
+                        own copy of the broadcast
 2      bank             decode tags, clear mask columns, apply the kill,
                         register the safe flags
 3      bank             select-and-update, SRAM read address
@@ -28,14 +30,19 @@ Cycle  Where            Work
 9      top, south edge  ``lsu_*`` at the load-store port
 =====  ===============  ======================================================
 
-Validation is combinational from the input registers. The tag state that it
-reads is registered in ``top_tags`` and lags the broadcast by one cycle, so
-validation takes the releases of the broadcast copy out of it first. Without
-that, a resolution repeated one cycle after the first would be taken again,
-set no error, and could release the tag in the cycle it is given to a new
-owner (found by the pipeline model). A late resolution of a tag that the
-copy's kill frees still goes out as a clear; every entry that carries it is
-killed, so it changes nothing.
+Validation is combinational from the input registers. The tag state in
+``top_tags`` lags the broadcast by one cycle, so validation must see it with
+the releases of the broadcast copy taken out. Without that, a resolution
+repeated one cycle after the first would be taken again, set no error, and
+could release the tag in the cycle it is given to a new owner (found by the
+pipeline model). We form that view a cycle early and keep it in registers in
+``top_resolve``: for each tag and generation, whether the tag is live, and
+whether it is draining. They load from the inputs of the ``top_tags`` state
+registers, with the releases of the copy that is registered in the same
+cycle taken out. Validation is then an and-or of each one-hot tag with these
+vectors, a few gates between the registers and the broadcast wire. A late
+resolution of a tag that the copy's kill frees still goes out as a clear;
+every entry that carries it is killed, so it changes nothing.
 
 Dispatch to bank write
 ----------------------

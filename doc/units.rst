@@ -202,10 +202,11 @@ never appears in an older tag's mask and a later kill of it cannot free an
 older branch's tag.
 
 Validation reads the tag state a cycle before the copy of the previous
-broadcast has been applied to it. ``top_tags`` therefore takes the tags that
-the copy releases in this cycle out of the view that validation reads, so a
-second resolution of a tag in the next cycle is seen as a resolution of a
-free tag.
+broadcast has been applied to it. ``top_tags`` therefore gives
+``top_resolve`` the inputs of its live, draining and generation registers,
+and ``top_resolve`` takes the releases of the copy out of them as it
+registers its own view, so a second resolution of a tag in the next cycle is
+seen as a resolution of a free tag.
 
 The lowest eight free tags of each kind are listed one cycle ahead from the
 registered state, so the dispatch stage only selects from the lists. The
@@ -232,11 +233,15 @@ top_resolve
 ~~~~~~~~~~~
 
 ``top_resolve`` sits in the east strip next to the resolution pins. The
-``res_*`` inputs are registered there. In the next cycle each resolution and
-the kill are checked against the state and generation of their tag, read
-from ``top_tags`` (a 32-to-1 lookup for each). A resolution of a live tag
+``res_*`` inputs are registered there, and each tag is also decoded to
+one-hot on its way in. In the next cycle each resolution and the kill are
+checked against the state and generation of their tag, as an and-or of the
+one-hot tag with the accepted-tag vectors below. A resolution of a live tag
 with the right generation becomes a clear, and a kill of one becomes a kill.
 A branch resolution of the tag that the same cycle's kill names is dropped.
+The kill is taken exactly when its tag is in use with its own generation, so
+whether the resolution names the kill's tag and generation decides it, and
+that comparison is made at the port.
 A resolution or kill of a draining tag becomes that tag's return and is not
 broadcast. The clears and the kill drive the wires into every bank's
 broadcast registers with no register between, and the whole result,
@@ -254,9 +259,21 @@ changes nothing in the banks.
 Registers         Bits    Contents
 ================  ======  ====================================================
 resolution input  63      ``res_*`` as presented, ignored in reset
+one-hot tags      288     the nine tags decoded, zero where the port is not
+                          valid
+kill match        8       for each branch port: the kill names its tag, and
+                          the kill names its tag and generation
+accepted tags     256     for each kind, tag and generation: the tag is live,
+                          and the tag is draining, in this cycle's view
+generation copy   9       the ports' generations again, for the release terms
 broadcast copy    63      clears, returns and the kill with their tags
 error pulses      2       a ``free_error`` or ``gen_error`` case this cycle
 ================  ======  ====================================================
+
+The accepted tags load in the cycle before they are read, from the inputs of
+the ``top_tags`` state registers with the releases of the copy that is
+registered in the same cycle taken out. They are therefore always the state
+with the copy applied, and the broadcast needs no lookup into ``top_tags``.
 
 The error pulses go to the core's status bits, which hold them until a
 STATUS write from the ring clears them.

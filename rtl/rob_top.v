@@ -111,12 +111,14 @@ module rob_top #(
   wire        gen_error;
 
   // tag state
-  wire [31:0]  br_live;
-  wire [31:0]  br_draining;
   wire [31:0]  br_gen;
-  wire [31:0]  ld_live;
-  wire [31:0]  ld_draining;
   wire [31:0]  ld_gen;
+  wire [31:0]  br_live_d;
+  wire [31:0]  br_draining_d;
+  wire [31:0]  br_gen_d;
+  wire [31:0]  ld_live_d;
+  wire [31:0]  ld_draining_d;
+  wire [31:0]  ld_gen_d;
   wire [31:0]  br_outstanding;
   wire [31:0]  ld_outstanding;
   wire [39:0]  br_list;
@@ -164,12 +166,12 @@ module rob_top #(
     .res_kill_valid   (res_kill_valid),
     .res_kill_tag     (res_kill_tag),
     .res_kill_gen     (res_kill_gen),
-    .br_live          (br_live),
-    .br_draining      (br_draining),
-    .br_gen           (br_gen),
-    .ld_live          (ld_live),
-    .ld_draining      (ld_draining),
-    .ld_gen           (ld_gen),
+    .br_live_d        (br_live_d),
+    .br_draining_d    (br_draining_d),
+    .br_gen_d         (br_gen_d),
+    .ld_live_d        (ld_live_d),
+    .ld_draining_d    (ld_draining_d),
+    .ld_gen_d         (ld_gen_d),
     .bc_br_valid      (bc_br_valid),
     .bc_br_tag        (bc_br_tag),
     .bc_ld_valid      (bc_ld_valid),
@@ -209,12 +211,14 @@ module rob_top #(
     .report_tag         (report_tag),
     .report_killed      (report_killed),
     .report_mask        (report_mask),
-    .br_live            (br_live),
-    .br_draining        (br_draining),
     .br_gen             (br_gen),
-    .ld_live            (ld_live),
-    .ld_draining        (ld_draining),
     .ld_gen             (ld_gen),
+    .br_live_d          (br_live_d),
+    .br_draining_d      (br_draining_d),
+    .br_gen_d           (br_gen_d),
+    .ld_live_d          (ld_live_d),
+    .ld_draining_d      (ld_draining_d),
+    .ld_gen_d           (ld_gen_d),
     .br_outstanding     (br_outstanding),
     .ld_outstanding     (ld_outstanding),
     .br_list            (br_list),

@@ -36,13 +36,15 @@ module top_tags (
   input  wire [7:0]   report_killed,
   input  wire [255:0] report_mask,
 
-  // state seen by validation
-  output wire [31:0]  br_live,
-  output wire [31:0]  br_draining,
+  // generations for the report stage, and next state for validation
   output wire [31:0]  br_gen,
-  output wire [31:0]  ld_live,
-  output wire [31:0]  ld_draining,
   output wire [31:0]  ld_gen,
+  output wire [31:0]  br_live_d,
+  output wire [31:0]  br_draining_d,
+  output wire [31:0]  br_gen_d,
+  output wire [31:0]  ld_live_d,
+  output wire [31:0]  ld_draining_d,
+  output wire [31:0]  ld_gen_d,
 
   // for the dispatch stage
   output wire [31:0]  br_outstanding,
@@ -394,14 +396,18 @@ module top_tags (
   end
 
   // views for validation and dispatch
-  // Validation runs one cycle ahead of the copy, so the tags that the copy
-  // releases are taken out of its view here.
-  assign br_live = br_live_q & ~br_release;
-  assign br_draining = br_draining_q & ~br_release;
+  // Validation keeps its own registers of the live and draining tags, loaded
+  // from the inputs of the state registers here. It takes out the releases
+  // of the copy that it registers in the same cycle, which this block
+  // applies only one cycle later.
   assign br_gen = br_gen_q;
-  assign ld_live = ld_live_q & ~ld_release;
-  assign ld_draining = ld_draining_q & ~ld_release;
   assign ld_gen = ld_gen_q;
+  assign br_live_d = br_live_next;
+  assign br_draining_d = br_draining_next;
+  assign br_gen_d = br_gen_q ^ br_alloc;
+  assign ld_live_d = ld_live_next;
+  assign ld_draining_d = ld_draining_next;
+  assign ld_gen_d = ld_gen_q ^ ld_alloc;
 
   assign br_outstanding = (br_new_q | br_live_q) & br_keep;
   assign ld_outstanding = (ld_new_q | ld_live_q) & ld_keep;

@@ -116,3 +116,29 @@ merge. Sign-off had read the routed top of ec0b769 8.4 ps worse than the
 flow's extraction, so the routed repair now aims at 10 ps of setup slack
 instead of 0. On the same routed database that gave +8.5 ps at 82,031 cells
 and 14.7% SLVT (hold +14.4 ps at SS, +7.5 ps at FF).
+
+Broadcast validation (``top_resolve``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the validation ahead of the broadcast had 300 to 460 ps of logic at
+placement against the plan's 150 ps (runs/placement.rst), and the routed
+top of ec0b769 missed setup into the banks' ``bc_br_valid`` pins. Each
+resolution tag is now decoded to one-hot before its port register, and
+validation keeps its own registers of the live and draining tags of each
+generation, loaded from the tag state's next value less the releases of the
+copy registered in the same cycle. The broadcast cycle is then an and-or of
+registered vectors, with the kill's priority. No cycle was added.
+
+* Proof: the old and new ``top_resolve`` and ``top_tags`` together, wired as
+  ``rob_top`` wires them, compared at their combined ports by Yosys
+  ``equiv_make``, ``equiv_simple -seq 5`` and ``equiv_induct`` (all 7,147
+  points proved), and by SymbiYosys k-induction from reset over 156
+  assertions (passed at depth 4). Dropping the release mask from one
+  generation's vector fails from reset at step 3.
+* Synthesis at 800 ps: ``bc_*_valid`` from 12 to 14 levels (491 to 561 ps
+  of logic) to 7 levels (353 ps), arriving at the bank pins 538 to 544 ps
+  after the clock instead of 740 to 789. The port cycle's decode takes 115
+  to 160 ps of the 226 ps left after the 65% input delay. The new registers
+  cost 561 flops and 2,000 to 3,400 cells, and their inputs follow the tag
+  state's next-state logic by one gate.
+* Top bench: every run passes with the same figures.
