@@ -218,12 +218,14 @@ west     M4     ``ring_*``, ``ring_clk`` and ``ring_rst_n`` on   68 and
 
 The north and south pins keep 5 um from each corner. The merge is placed
 west of the middle and the tag state east of it, so the free return's pins
-are on the west half and dispatch's on the east. The dispatch ready rule
-reads ``disp_valid``, ``disp_branch`` and ``disp_load`` late in the cycle,
-so these pins, ``disp_ready`` and the free return's ``free_credit`` and
-``free_valid`` stand next to the clock pin, with the record fields further
-out. With the control bits at the west end of the edge instead, the ready
-path spent 93 ps in wire buffers (runs/closure.rst).
+are on the west half and dispatch's on the east. The group's
+``disp_valid``, ``disp_branch`` and ``disp_load`` bits are counted at the
+port and registered with the group, and ``disp_valid[0]`` reaches the ready
+register in the same cycle, so these pins, ``disp_ready`` and the free
+return's ``free_credit`` and ``free_valid`` stand next to the clock pin,
+with the record fields further out. With the control bits at the west end
+of the edge instead, the ready path spent 93 ps in wire buffers
+(runs/closure.rst).
 
 Power grid
 ~~~~~~~~~~

@@ -94,15 +94,37 @@ A group is accepted in every cycle in which ``disp_valid[0]`` and
 operation that sets both ``disp_branch`` and ``disp_load`` is taken as a
 branch only.
 
-``disp_ready`` is a register. When it is high, the block has room for a full
-group of eight on top of any group accepted in the cycle before: a free entry
-in every bank, eight free branch tags, eight free load tags, and eight
+``disp_ready`` is a register. Its value in cycle N depends on whether a
+group was accepted in cycle N-1, but never on that group's size, branches or
+loads, so such a group is reserved for as a full group. When ``disp_ready``
+is high in cycle N, the block has room for two full groups if a group was
+accepted in cycle N-1, and for one otherwise. Room for a full group is a free
+entry in every bank, eight free branch tags, eight free load tags, and eight
 dispatch stamps that stay out of every quarter of the stamp range that still
-holds live entries. The RTL reserves with margin: it asks for three free
-entries in every bank, eight free tags of each kind beyond those of the two
-groups in flight, and 24 stamps. It is low in reset, after a core reset until
-the configuration has been reloaded from the ring (a few ring cycles), and
-while the ring's dispatch hold bit is set.
+holds live entries. The room is counted over what is certainly still held in
+cycle N: the tags of operations accepted by cycle N-2 that were not returned
+at the resolution port before cycle N-1, and the entries of operations
+accepted by cycle N-2 that have not appeared on ``free_*`` by cycle N. For
+example, with 17 load tags held in that sense and a group accepted in cycle
+N-1, ``disp_ready`` is low in cycle N even if that group holds no load.
+
+The RTL decides in cycle N-1 and reserves with more margin, so
+``disp_ready`` can be low while the room above is there:
+
+* every bank must have three free entries, for the group in the dispatch
+  stage, the group at the port and the next one;
+* each kind must have eight free tags beyond those that the groups accepted
+  in cycles N-3 and N-2 take, and eight more when a group is accepted in
+  cycle N-1;
+* the next 24 stamps must stay out of every quarter that holds live entries.
+
+A tag counts as free there if it was free in cycle N-2 or was returned at
+the resolution port by cycle N-4. A tag that a kill frees before it is
+reported counts one cycle later, after a kill by cycle N-5.
+
+``disp_ready`` is low in reset, after a core reset until the configuration
+has been reloaded from the ring (a few ring cycles), and while the ring's
+dispatch hold bit is set.
 
 The entry numbers of a group accepted in cycle A appear on ``disp_entry`` in
 cycle A+2, slot for slot. Slot ``i`` of a group goes to bank

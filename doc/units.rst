@@ -163,9 +163,13 @@ draining.
 ``disp_ready`` is registered, so when the next group is accepted up to three
 groups can still need room: the one in the dispatch stage, the one at the
 port and the next one. It is therefore set only while every bank has three
-free entries, each kind of tag has eight free tags beyond those of the two
-groups in flight, the next 24 stamps stay out of any quarter that holds live
-entries, and the configuration does not hold dispatch.
+free entries, each kind of tag has eight free tags beyond those of the group
+in the dispatch stage and eight more if a group is accepted, the next 24
+stamps stay out of any quarter that holds live entries, and the
+configuration does not hold dispatch. The group at the port is counted as
+eight branches and eight loads whatever it holds, so of the port inputs only
+``disp_valid[0]`` reaches ``disp_ready``, through the accept. The free tag
+counts come from registers in ``top_tags``.
 
 ==========================  ================================================
 Registers                   Contents
@@ -213,8 +217,14 @@ registered state, so the dispatch stage only selects from the lists. The
 search for the tags that refill a list runs in four groups of eight at once.
 Each group compacts and counts its own free tags that are not listed yet, and
 the compacted lists are then merged pairwise, each merge selected by the count
-of its lower list. In the table, every register but the free lists is kept for
-each of the 64 tags.
+of its lower list.
+
+The free tags of each kind are also counted for ``disp_ready`` into a
+register: the tags free in this cycle or released by the copy, less those
+that the dispatch stage takes. That is the next cycle's count, except for
+new tags that a kill frees, which are counted a cycle later. The register
+keeps the count of 32 tags out of the ready path. In the table, every register
+but the free lists and the free counts is kept for each of the 64 tags.
 
 ================  ======  ====================================================
 Register          Bits    Contents
@@ -227,6 +237,7 @@ generation        1       flips on every allocation
 branch mask       32      the branch tags outstanding when the tag was
                           allocated
 free lists        2 x 40  the lowest eight free branch and load tags
+free counts       2 x 6   free branch and load tags for ``disp_ready``
 ================  ======  ====================================================
 
 top_resolve

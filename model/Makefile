@@ -9,7 +9,7 @@ BUILD ?= ../build/model
 
 MODELS := tags pipeline
 tags_FAULTS := 1 2 3 4 5 6
-pipeline_FAULTS := 1 2 3 4 5 6 7 8
+pipeline_FAULTS := 1 2 3 4 5 6 7 8 9 10 11
 
 .PHONY: all check faults clean $(MODELS)
 .SECONDARY:

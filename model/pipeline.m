@@ -15,6 +15,9 @@ const
   -- 6: the report stage forms its killed flags one cycle early
   -- 7: a kill frees the tags that its branch masks show at validation, not when it is applied
   -- 8: the drain gets one cycle less than its bound
+  -- 9: the free counts for disp_ready keep the tags that the dispatch stage takes
+  -- 10: disp_ready reserves nothing for the group accepted in its cycle
+  -- 11: the free counts are formed only in cycles with a group in the dispatch stage
   FAULT: 0;
 
   TAGS: BRANCH_TAGS + LOAD_TAGS;
@@ -97,6 +100,8 @@ type
 
 var
   ready: boolean;
+  branches_left: 0..BRANCH_TAGS;
+  loads_left: 0..LOAD_TAGS;
   accepted: array[slot_t] of accepted_r;
   port: port_r;
   broadcast: broadcast_r;
@@ -108,8 +113,8 @@ var
   cluster: cluster_r;
 
 -- Groups: none, P, B, L, B P, B L, L B (plain, branch, load, slot 0 first).
--- A group holds at most one branch and one load, so disp_ready reserves one
--- tag of each kind and SLOTS entries for a full group.
+-- A group holds at most one branch and one load, so a full group is one tag
+-- of each kind and SLOTS entries.
 
 function group_kind(g: 0..GROUPS - 1; s: slot_t): kind_t;
 begin
@@ -224,6 +229,8 @@ end;
 startstate
 begin
   ready := true;
+  branches_left := BRANCH_TAGS;
+  loads_left := LOAD_TAGS;
   for s: slot_t do
     clear_accepted(accepted[s]);
     clear_op(dispatched[s]);
@@ -279,8 +286,9 @@ var
   t: tag_t;
   free_branches: 0..TAGS;
   free_loads: 0..TAGS;
-  need_branches: 0..SLOTS;
-  need_loads: 0..SLOTS;
+  stage_branches: 0..SLOTS;
+  stage_loads: 0..SLOTS;
+  reserve: 0..1;
   used: 0..ENTRIES + 3 * SLOTS;
 begin
   -- copy of the last broadcast into the tag state
@@ -565,29 +573,23 @@ begin
     end;
   end;
 
-  -- disp_ready: room for a full group on top of the group just accepted
-  free_branches := 0;
-  free_loads := 0;
-  for u: tag_t do
-    if next_tags[u].state = tag_free then
-      if is_branch(u) then
-        free_branches := free_branches + 1;
-      else
-        free_loads := free_loads + 1;
-      end;
+  -- disp_ready: the free counts formed in the cycle before, less the group
+  -- in the dispatch stage, must leave a full group, and one more when a
+  -- group is accepted in this cycle, whatever that group holds
+  stage_branches := 0;
+  stage_loads := 0;
+  for s: slot_t do
+    if accepted[s].valid & accepted[s].kind = op_branch then
+      stage_branches := stage_branches + 1;
+    elsif accepted[s].valid & accepted[s].kind = op_load then
+      stage_loads := stage_loads + 1;
     end;
   end;
-  need_branches := 0;
-  need_loads := 0;
+  reserve := (g != 0 & FAULT != 10) ? 1 : 0;
   used := 0;
   for s: slot_t do
     if next_accepted[s].valid then
       used := used + 1;
-      if next_accepted[s].kind = op_branch then
-        need_branches := need_branches + 1;
-      elsif next_accepted[s].kind = op_load then
-        need_loads := need_loads + 1;
-      end;
     end;
     if next_dispatched[s].valid then
       used := used + 1;
@@ -601,8 +603,33 @@ begin
       used := used + 1;
     end;
   end;
-  ready := free_branches >= need_branches + 1 & free_loads >= need_loads + 1
+  ready := branches_left >= stage_branches + 1 + reserve
+           & loads_left >= stage_loads + 1 + reserve
            & used + SLOTS <= ENTRIES;
+
+  -- free counts for the next cycle: the free tags and those that the copy
+  -- releases, less the dispatch stage's take
+  if FAULT != 11 | exists s: slot_t do accepted[s].valid end then
+    free_branches := 0;
+    free_loads := 0;
+    for u: tag_t do
+      if tags[u].state = tag_free
+         | (broadcast.res_action != act_none & broadcast.res_tag = u)
+         | (broadcast.kill_action != act_none & broadcast.kill_tag = u) then
+        if is_branch(u) then
+          free_branches := free_branches + 1;
+        else
+          free_loads := free_loads + 1;
+        end;
+      end;
+    end;
+    if FAULT != 9 then
+      free_branches := free_branches - stage_branches;
+      free_loads := free_loads - stage_loads;
+    end;
+    branches_left := free_branches;
+    loads_left := free_loads;
+  end;
 
   tags := next_tags;
   broadcast := next_broadcast;
@@ -636,13 +663,15 @@ end;
 
 -- Deadlock: from every state, rename stopping, the cluster returning its
 -- tags one a cycle and the bank freeing every safe entry must empty the
--- window and free every tag within DRAIN_CYCLES. The state is restored,
--- so this rule adds no state.
+-- window and free every tag within DRAIN_CYCLES, and disp_ready must be
+-- high two cycles later. The state is restored, so this rule adds no state.
 rule "drain"
   true
 ==>
 var
   saved_ready: boolean;
+  saved_branches_left: 0..BRANCH_TAGS;
+  saved_loads_left: 0..LOAD_TAGS;
   saved_accepted: array[slot_t] of accepted_r;
   saved_port: port_r;
   saved_broadcast: broadcast_r;
@@ -655,6 +684,8 @@ var
   r: 0..STRAY;
 begin
   saved_ready := ready;
+  saved_branches_left := branches_left;
+  saved_loads_left := loads_left;
   saved_accepted := accepted;
   saved_port := port;
   saved_broadcast := broadcast;
@@ -675,8 +706,14 @@ begin
     cycle(0, r, NO_KILL);
   end;
   assert quiet() "window does not drain";
+  for c: 1..2 do
+    cycle(0, NO_TAG, NO_KILL);
+  end;
+  assert ready "disp_ready stays low with the window empty";
 
   ready := saved_ready;
+  branches_left := saved_branches_left;
+  loads_left := saved_loads_left;
   accepted := saved_accepted;
   port := saved_port;
   broadcast := saved_broadcast;

@@ -113,31 +113,6 @@ module top_dispatch #(
     end
   endfunction
 
-  // count of set bits in thermometer code, bit n set for a count above n
-  function automatic [7:0] count_code(input [7:0] bits);
-    reg [7:0] level [0:7];
-    reg [7:0] a;
-    reg [7:0] b;
-    begin
-      for (int i = 0; i < 8; i = i + 1) begin
-        level[i] = {7'd0, bits[i]};
-      end
-      for (int step = 1; step < 8; step = step * 2) begin
-        for (int i = 0; i < 8; i = i + 2 * step) begin
-          a = level[i];
-          b = level[i+step];
-          level[i] = a | b;
-          for (int n = 1; n < 8; n = n + 1) begin
-            for (int k = 0; k < n; k = k + 1) begin
-              level[i][n] = level[i][n] | (a[k] & b[n-1-k]);
-            end
-          end
-        end
-      end
-      count_code = level[0];
-    end
-  endfunction
-
   function automatic [3:0] count_eight(input [7:0] bits);
     begin
       count_eight = 4'd0;
@@ -514,14 +489,13 @@ module top_dispatch #(
   // ready
   // Three groups can still need room when the next one is accepted: the one
   // in the dispatch stage, the one at the port now, and the next. Each bank
-  // keeps three free entries, each tag kind eight free tags beyond the two
-  // groups in flight, and the next 24 stamps may only enter a quarter with
-  // no live entries. The spare tags are known early from registers, so the
-  // late port inputs only pass a short count and one selection.
+  // keeps three free entries, and the next 24 stamps may only enter a
+  // quarter with no live entries. For tags, the group at the port is counted
+  // as eight branches and eight loads whatever it holds, so the late port
+  // inputs reach disp_ready through accept alone. The free counts come
+  // registered from top_tags.
   wire [6:0] br_spare;
   wire [6:0] ld_spare;
-  wire [7:0] port_branch_code;
-  wire [7:0] port_load_code;
   wire       br_room;
   wire       ld_room;
   wire [1:0] next_quarter;
@@ -531,10 +505,8 @@ module top_dispatch #(
 
   assign br_spare = {1'b0, br_free_count} - {3'd0, in_branch_count} - 7'd8;
   assign ld_spare = {1'b0, ld_free_count} - {3'd0, in_load_count} - 7'd8;
-  assign port_branch_code = count_code(disp_valid & disp_branch);
-  assign port_load_code = count_code(disp_valid & disp_load & ~disp_branch);
-  assign br_room = ~br_spare[6] & (~accept | (br_spare[5:3] != 3'd0) | ~port_branch_code[br_spare[2:0]]);
-  assign ld_room = ~ld_spare[6] & (~accept | (ld_spare[5:3] != 3'd0) | ~port_load_code[ld_spare[2:0]]);
+  assign br_room = ~br_spare[6] & (~accept | (br_spare[5:3] != 3'd0));
+  assign ld_room = ~ld_spare[6] & (~accept | (ld_spare[5:3] != 3'd0));
   assign tag_room = br_room & ld_room;
 
   // The next stamp opens a new quarter when the counter sits on a quarter's

@@ -424,8 +424,27 @@ module top_tags (
   wire [79:0] br_search;
   wire [79:0] ld_search;
 
-  assign br_free_count = count_ones(br_free);
-  assign ld_free_count = count_ones(ld_free);
+  // free counts for disp_ready
+  // The counts are registered to keep the popcount out of the ready path.
+  // Each is the free tags of the cycle before and the tags that the copy
+  // released in it, less the dispatch stage's take. That is this cycle's
+  // free count, except that new tags freed by a kill are counted one cycle
+  // late, which can only hold disp_ready low a cycle longer.
+  reg [5:0] br_free_left;
+  reg [5:0] ld_free_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      br_free_left <= 6'd32;
+      ld_free_left <= 6'd32;
+    end else begin
+      br_free_left <= count_ones(br_free | br_release) - {2'd0, br_take};
+      ld_free_left <= count_ones(ld_free | ld_release) - {2'd0, ld_take};
+    end
+  end
+
+  assign br_free_count = br_free_left;
+  assign ld_free_count = ld_free_left;
 
   assign br_fresh_bits = br_free & ~br_listed;
   assign ld_fresh_bits = ld_free & ~ld_listed;

@@ -142,3 +142,39 @@ registered vectors, with the kill's priority. No cycle was added.
   cost 561 flops and 2,000 to 3,400 cells, and their inputs follow the tag
   state's next-state logic by one gate.
 * Top bench: every run passes with the same figures.
+
+Dispatch ready rule (``top_dispatch``, ``top_tags``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the sign-off miss from ``disp_valid`` and ``disp_branch`` to
+``disp_ready`` (-23.3 ps on the layout of ec0b769), which would be about
+33 ps worse at 800 ps. Ten restructures of the same function were
+synthesized and none helped, because synthesis rebuilt the cone and its
+estimate of the port path was about 135 ps too kind. The path from the
+free-tag registers through their popcount to the same register had +35 ps
+at sign-off and about +2 ps at 800 ps.
+
+The rule now reserves room for an accepted group as for a full group of
+eight branches and eight loads, so only ``disp_valid[0]`` (the accept) and
+registers reach ``disp_ready``. The free-tag counts are registered a cycle
+ahead as the popcount of the free and released tags less the tags taken,
+a lower bound of the next cycle's free tags in which a tag freed by a kill
+counts one cycle late. The Interfaces document states the new promise.
+
+* Throughput, top bench workload: 8,000 to 7,948 dispatches and 7,994 to
+  7,940 frees per 1,000 cycles (goal 7,900). Over seeds 0 to 9 of the
+  workload, 7,916 to 7,964 dispatches. Reserving for a full group without
+  counting the released tags gave 7,880, under the goal.
+* Models (``make -C model``): the pipeline model takes the new rule and a
+  new check that ``disp_ready`` returns two cycles after the window
+  drains. Tag model 347,376 states (7 s), pipeline model 381,322 states
+  (27 s), no error, and all 17 seeded faults found, three of them new (the
+  count keeps the dispatch stage's take, nothing is reserved for the
+  accepted group, the count is refreshed only with a group in the
+  dispatch stage).
+* Bench: the reference model's ready check now states the new promise;
+  the previous RTL fails it in 5 of 12 runs, and the new RTL passes all.
+* Synthesis, paths into ``disp_ready`` by logic depth at 800 ps:
+  ``disp_valid`` +111 to +187 ps, ``disp_branch`` and ``disp_load`` no
+  longer reach it, the new ``free_left`` registers +279 ps, bank room +68
+  ps (the worst).

@@ -764,13 +764,16 @@ package rob_ref_pkg;
     // ready
 
     // disp_ready high promises a free entry in every bank and eight free tags
-    // of each kind on top of the group accepted in the cycle before. Only
-    // entries and tags that are certainly still held are counted.
-    function void check_ready(int cycle, bit ready, int prev_group_size, int prev_branches, int prev_loads);
+    // of each kind for a full group, and as much again for a group accepted
+    // in the cycle before, whatever that group holds. Only entries and tags
+    // that are certainly still held are counted.
+    function void check_ready(int cycle, bit ready, bit prev_accepted);
       int busy_bank [BANKS];
       int busy_tags [2];
+      int groups;
       if (!ready)
         return;
+      groups = prev_accepted ? 2 : 1;
       busy_tags[0] = 0;
       busy_tags[1] = 0;
       foreach (holders[i]) begin
@@ -778,27 +781,21 @@ package rob_ref_pkg;
         if (op.accept_cycle <= cycle - 2 && (op.tag_free_cycle == NONE || op.tag_free_cycle >= cycle - 1))
           busy_tags[op.is_branch ? 0 : 1]++;
       end
-      if (busy_tags[0] + prev_branches > TAGS - 8)
-        fail(cycle, $sformatf("disp_ready high with %0d branch tags held and %0d taken by the last group",
-                              busy_tags[0], prev_branches));
-      if (busy_tags[1] + prev_loads > TAGS - 8)
-        fail(cycle, $sformatf("disp_ready high with %0d load tags held and %0d taken by the last group",
-                              busy_tags[1], prev_loads));
+      if (busy_tags[0] > TAGS - 8 * groups)
+        fail(cycle, $sformatf("disp_ready high with %0d branch tags held and %0d full groups to reserve",
+                              busy_tags[0], groups));
+      if (busy_tags[1] > TAGS - 8 * groups)
+        fail(cycle, $sformatf("disp_ready high with %0d load tags held and %0d full groups to reserve",
+                              busy_tags[1], groups));
       for (int b = 0; b < BANKS; b++)
         busy_bank[b] = 0;
       foreach (ops[i])
         if (ops[i].free_cycle == NONE && ops[i].entry >= 0 && ops[i].accept_cycle <= cycle - 2)
           busy_bank[ops[i].entry >> 6]++;
-      for (int b = 0; b < BANKS; b++) begin
-        int need = 0;
-        if (rotation >= 0)
-          for (int i = 0; i < prev_group_size; i++)
-            if ((rotation + i) % BANKS == b)
-              need++;
-        if (busy_bank[b] + need > ENTRIES - 1)
-          fail(cycle, $sformatf("disp_ready high with bank %0d holding %0d entries and %0d going to it",
-                                b, busy_bank[b], need));
-      end
+      for (int b = 0; b < BANKS; b++)
+        if (busy_bank[b] > ENTRIES - groups)
+          fail(cycle, $sformatf("disp_ready high with bank %0d holding %0d entries and %0d full groups to reserve",
+                                b, busy_bank[b], groups));
     endfunction
   endclass
 

@@ -155,9 +155,7 @@ module rob_top_tb;
   int both_per_mille = 5;
   rob_group rename_queue[$];
   int accepted_groups = 0;
-  int prev_size = 0;
-  int prev_branches = 0;
-  int prev_loads = 0;
+  bit prev_accepted = 0;
   int ready_low_cycles = 0;
   int stall_cycles = 0;
   bit ready_now = 0;
@@ -296,7 +294,7 @@ module rob_top_tb;
             cluster.push_back(op);
           end
         end
-      model.check_ready(cycle, disp_ready, prev_size, prev_branches, prev_loads);
+      model.check_ready(cycle, disp_ready, prev_accepted);
       frees_this_cycle = $countones(free_valid);
       frees_seen += frees_this_cycle;
       if (frees_this_cycle > max_frees_in_cycle)
@@ -358,9 +356,7 @@ module rob_top_tb;
       inject.delete();
       inject_kill = 0;
       credit_owed = 0;
-      prev_size = 0;
-      prev_branches = 0;
-      prev_loads = 0;
+      prev_accepted = 0;
       resets_done++;
       if (reset_pulse_ns > 0.0) begin
         real pulse = reset_pulse_ns;
@@ -540,18 +536,11 @@ module rob_top_tb;
                br_gen, ld_valid, ld_tag, ld_gen, kill_valid, kill_tag, kill_gen, credit);
 
     // model: the group, then the kill, then the resolutions
-    prev_size = 0;
-    prev_branches = 0;
-    prev_loads = 0;
+    prev_accepted = accepted;
     if (accepted) begin
       void'(rename_queue.pop_front());
       model.accept_group(cycle, group.ops);
       accepted_groups++;
-      prev_size = group.ops.size();
-      foreach (group.ops[i]) begin
-        prev_branches += group.ops[i].is_branch;
-        prev_loads += group.ops[i].is_load;
-      end
     end
     if (core_state == CORE_RUN && rst_n === 1'b1) begin
       kill_mask = 0;

@@ -84,9 +84,10 @@ set north_skip [slot_pins north $north_south $north_slots $slot]
 set south_skip [slot_pins south $north_south $south_slots $slot]
 
 # north: free return west of the clock, where the merge sits, and dispatch
-# east of it, towards the tag state. The dispatch ready rule reads
-# disp_valid, disp_branch and disp_load late in the cycle, so these pins
-# are placed next to the middle, as are the free return's credits.
+# east of it, towards the tag state. The group's valid, branch and load
+# bits are registered with their counts and disp_valid[0] reaches the
+# ready register in the same cycle, so these pins are placed next to the
+# middle, as are the free return's credits.
 set free [edge_pin_names { free_rel_preg.* free_rel_valid.* free_killed.* free_entry.* free_valid.* free_credit.* }]
 set dispatch [edge_pin_names { disp_valid.* disp_branch.* disp_load.* disp_ready disp_rel_valid.* disp_rel_preg.* disp_lsq.* disp_exc.* disp_entry_valid.* {disp_entry\[.*} }]
 lappend north_skip [list [expr { $middle - 1.0 }] [expr { $middle + 1.0 }]]
