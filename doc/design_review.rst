@@ -259,13 +259,13 @@ Model         Size                                                   Faults
 ============  =====================================================  ==========
 tag protocol  2 branch tags, 1 load tag, 3 operations, one           6
               resolution port and the kill
-pipeline      2 branch tags, 2 load tags, groups of 2, 5 entries,    8
+pipeline      2 branch tags, 2 load tags, groups of 2, 5 entries,    11
               one resolution port and the kill
 ============  =====================================================  ==========
 
-In the latest runs of ``make -C model`` the tag model found no error in 347,376
-states (7 s) and the pipeline model none in 456,404 states (31 s), and each
-of the 14 seeded faults was found. The model's own notes describe every
+In the latest runs of ``make -C model`` (commit 35f3f3c) the tag model found
+no error in 347,376 states (7 s) and the pipeline model none in 381,322
+states (27 s), and each of the 17 seeded faults was found. The model's own notes describe every
 check in full.
 
 The tag model checks ownership (no mask holds a free or draining tag, and the
