@@ -178,3 +178,33 @@ counts one cycle late. The Interfaces document states the new promise.
   ``disp_valid`` +111 to +187 ps, ``disp_branch`` and ``disp_load`` no
   longer reach it, the new ``free_left`` registers +279 ps, bank room +68
   ps (the worst).
+
+Threshold budget
+----------------
+
+With the three RTL changes and the new pins, the top routed at +10.6 ps
+(flow figures) but at 16.0% SLVT: 13.9% after placement, and 16.1% after
+the setup repair behind the clock tree, whose margin was 40 ps. Each
+repair may swap thresholds as freely as it sizes or buffers. The top's
+repairs now run twice, first with threshold swaps barred (sizing and
+buffering only), then with them, so a lower threshold goes only to the
+paths that the first pass left short, and the margin behind the tree is
+20 ps, since with no repair at global route the extracted setup came out
+within a few picoseconds of the placement estimate. From the same netlist:
+
+=======================  ==========  ===========  ==========  ======  ========
+Run                      Placement   Clock tree   Routed      Cells   WNS ps
+=======================  ==========  ===========  ==========  ======  ========
+free swaps, margin 40    13.9%       16.1%        16.0%       86,419  +10.6
+swaps last, margin 40    11.3%       15.5%        15.4%       86,830  +17.2
+swaps last, margin 20    11.3%       14.6%        14.5%       87,696  +11.8
+=======================  ==========  ===========  ==========  ======  ========
+
+The routed repair of the last run took setup from +17.8 to +11.8 ps to mend
+4.5 ps of hold at FF, with 1,192 cells changed. Its worst endpoints are the
+resolution port's new decode registers (``u_resolve.kill_match_q``,
+``kill_same_q``, ``br_hot_q``), behind the 65% input delay.
+
+The router's own power recovery on the routed database (``repair_timing
+-recover_power``) changed no cell, with or without matched footprints, and
+is not used.

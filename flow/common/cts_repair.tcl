@@ -144,6 +144,9 @@ report_clock_skew -hold
 
 ## timing repair
 
+if {[info exists ::env(REPAIR_VT_LAST)] && $::env(REPAIR_VT_LAST)} {
+  repair_timing_helper -skip_vt_swap
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,4 +4,10 @@
 # chains of small buffers. Paths are repaired here for setup alone: hold
 # waits for the clock tree.
 estimate_parasitics -placement
+
+# A level with a threshold budget (REPAIR_VT_LAST) is repaired by sizing and
+# buffering first, and swaps thresholds only on the paths still short
+if {[info exists ::env(REPAIR_VT_LAST)] && $::env(REPAIR_VT_LAST)} {
+  repair_timing -setup -repair_tns 100 -skip_vt_swap
+}
 repair_timing -setup -repair_tns 100

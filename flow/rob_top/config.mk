@@ -96,8 +96,12 @@ export SCAN_EN_FANOUT        = 24
 export SCAN_PORT_BUFFER      = BUFx4f_ASAP7_75t_SL
 export SCAN_EN_KEEP_LEAVES   = 0
 
-# Setup repair after the stock slew and load repair
+# Setup repair after the stock slew and load repair. The top is held to
+# the plan's 15% of SLVT, so its repairs size and buffer first and lower
+# thresholds only on the paths still short, at placement and after the
+# tree.
 export POST_RESIZE_TCL = $(LAYOUT_COMMON)/place_repair.tcl
+export REPAIR_VT_LAST  = 1
 
 
 ## clock tree
@@ -114,12 +118,14 @@ export CTS_ARGS         = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) \
 export PRE_CTS_TCL      = $(LAYOUT_COMMON)/cts_detach.tcl
 
 # Timing is repaired in the hook, once the constraints are read again with
-# the tree's mean arrival as the port reference. Extraction read the top's
-# setup about 25 ps worse than the global-route estimate, so repair keeps
-# 40 ps in hand until routing.
+# the tree's mean arrival as the port reference. With no repair at global
+# route, extraction read the top's setup within a few ps of the placement
+# estimate after the tree, and the routed repair closes the rest, so the
+# hook keeps 20 ps in hand: 40 gave 15.4% SLVT and +17.2 ps routed, 20 gave
+# 14.5% and +11.8 ps (runs/closure.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LAYOUT_COMMON)/cts_repair.tcl
-export SETUP_SLACK_MARGIN     = 40
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 10
 
 
