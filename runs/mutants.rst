@@ -137,12 +137,20 @@ catches mutants 0, 16 and 91, and the entry 47 mutant, now number 27. Mutant
 term of the grouped search of fresh branch tags (``!offset[g][7-k]``) stuck
 at 0.
 
+On the RTL of the netlist freeze (commit bb57c99, with the new broadcast
+validation and ready rule as well) the draw moved again:
+``signoff run signoff/rob_top.toml -j 4 --only mutants,coverage`` caught 29
+of 30 mutants and 20 of 20 in control logic (635 s), with coverage 100% of
+lines and branches (149 s). Mutant 2 is the one survivor. Mutant 23 (a bit
+of the merge's record select that no selection reads) and control mutant 96
+were judged equivalent by the check itself.
+
 The corner run takes 2,041 cycles and 0.2 s. Every run of the top bench
 passes on 45ef556 in Verilator and in the simulator, and on 74b4c97 in the
 sign-off bench check (Verilator).
 
-Open: a reset pulse between two clock edges
--------------------------------------------
+A reset pulse between two clock edges
+------------------------------------
 
 A core reset pulse that no rising clock edge sees frees stale entries. With
 ``rst_n`` low for 0.3 ns just after a falling edge, in the corner run's
@@ -150,6 +158,6 @@ short-reset case, the top showed eight frees from the emptied window in the
 fifth cycle after the reset. The merge leaves reset two edges after the
 pulse, while the banks, whose reset passes one more register, still show the
 candidates selected before it. Pulses of 0.5 ns and longer, which span a
-rising edge, pass. The Interfaces document gives no minimum width for
-``rst_n``. The case is not in the bench, because it fails on the present
-RTL.
+rising edge, pass. The Interfaces document now requires each reset to be held for at least
+two rising edges of its clock (review finding T1). A shorter pulse is
+outside the contract, so the case is not in the bench.
