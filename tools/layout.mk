@@ -9,3 +9,7 @@ export LAYOUT_TREE_OPTIONS := -max_skew 25
 # command; OpenROAD's own sequence in flow/common/route_eco.tcl times the
 # repair on estimates instead.
 export ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
+
+# The router's setting that keeps port buffers through its repairs, for a
+# level whose layout settings ask for it (KEEP_PORT_BUFFERS)
+export PORT_BUFFER_SETTINGS_TCL := $(CURDIR)/tools/port_buffers.tcl
