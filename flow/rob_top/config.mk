@@ -103,6 +103,12 @@ export SCAN_EN_KEEP_LEAVES   = 0
 export POST_RESIZE_TCL = $(LAYOUT_COMMON)/place_repair.tcl
 export REPAIR_VT_LAST  = 1
 
+# Every port that switches keeps a buffer through the repairs, from the
+# timing-driven global placement on: its repair had taken the buffers of
+# res_ld_valid[0] and rst_n out, which sign-off's electrical check failed
+export KEEP_PORT_BUFFERS    = 1
+export PRE_GLOBAL_PLACE_TCL = $(PORT_BUFFER_SETTINGS_TCL)
+
 
 ## clock tree
 
