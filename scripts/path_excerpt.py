@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Table of the worst paths of a sign-off timing report.
 
-usage: path_excerpt.py REPORT COUNT TITLE
+usage: path_excerpt.py REPORT COUNT TITLE [UNIT]
 
 Prints a reStructuredText table of the COUNT worst paths of an OpenSTA
 report_checks file (start, end, slack in ps), over all its path groups.
+UNIT is the report's time unit, ns (sign-off's reports, the default) or ps.
 """
 
 import re
@@ -12,9 +13,13 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
     path, count, title = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+    unit = sys.argv[4] if len(sys.argv) == 5 else "ns"
+    if unit not in ("ns", "ps"):
+        sys.exit(f"path_excerpt: unit {unit} is neither ns nor ps")
+    scale = 1000 if unit == "ns" else 1
     paths = []
     start = end = None
     with open(path) as report:
@@ -31,7 +36,7 @@ def main():
             if match:
                 if start is None or end is None:
                     sys.exit(f"path_excerpt: a slack without its start or end in {path}")
-                paths.append((start, end, 1000 * float(match.group(1))))
+                paths.append((start, end, scale * float(match.group(1))))
                 start = end = None
     if len(paths) < count:
         sys.exit(f"path_excerpt: {path} holds {len(paths)} paths, not {count}")
