@@ -143,6 +143,18 @@ registered vectors, with the kill's priority. No cycle was added.
   state's next-state logic by one gate.
 * Top bench: every run passes with the same figures.
 
+Merge rank (not changed)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge's rank stage (550 to 800 ps at placement, runs/placement.rst) was
+also restructured, with pairwise compares registered in the compare stage
+and one-hot selection, and the result passed the top bench. Its proof of
+equivalence with the frozen module, a two-copy miter with different
+register encodings, had not ended (PDR and k-induction runs of up to 45
+minutes) when the netlist was frozen, so the merge is unchanged in the
+freeze. Its paths meet at 1.20 GHz; at 800 ps two of the five worst are in
+the merge (see below).
+
 Dispatch ready rule (``top_dispatch``, ``top_tags``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -208,3 +220,81 @@ resolution port's new decode registers (``u_resolve.kill_match_q``,
 The router's own power recovery on the routed database (``repair_timing
 -recover_power``) changed no cell, with or without matched footprints, and
 is not used.
+
+Port buffers
+------------
+
+A ``--only slack,electrical`` run on the layout of commit 9d309ac passed
+setup at +6.0 ps and hold at +9.7 ps, but failed the electrical check's
+port buffers on ``res_ld_valid[0]`` and ``rst_n``: the timing-driven global
+placement's repair had taken their lone buffers out. The top now keeps a
+buffer at every port through its repairs, from global placement on. On the
+rebuilt layout both ports have their buffer and no slew or load limit is
+broken.
+
+The freeze layout
+-----------------
+
+The netlist freeze is commit 83941df. Both levels were rebuilt from it
+(``make final-bank views-bank final-top``); the bank's DEF is byte for
+byte the one of its earlier passing runs. Stage by stage, in the top's own
+cells (taps and fill left out):
+
+===============  ======  =====  =======
+Stage            Cells   SLVT   Buffers
+===============  ======  =====  =======
+synthesis        65,351  n/a    375
+placement        84,854  5.3%   18,978
+clock tree       87,950  12.3%  22,238
+detailed route   89,081  12.3%  21,406
+===============  ======  =====  =======
+
+The routed top's 23,369 buffers and delay cells (hold cells included) are,
+by the name their step gives them: 15,677 from setup repair's rebuffering
+(``rebuffer``), 3,623 hold cells, 2,028 for slew and load, 463 for wire
+length, 644 at the ports, 581 in the clock tree and 346 in the scan enable
+tree. Synthesis times the top with ideal wires, and most of the top's nets
+run across the 312 um band or down the channels to the banks (the dispatch
+writes alone are 105 wires to each bank, 840 in all), so the repeaters are
+wire repeaters rather than logic fixes. The growth from synthesis is 23,730
+cells (36%), against 35,000 to 42,000 (57% to 68%) before.
+
+Flow figures of the routed top: setup +10.3 ps at SS, hold +23.5 ps at SS
+and +8.9 ps at FF, no failing endpoint, no slew or load violation, no router
+violation, 192 tracks of global-route overflow (the congestion map is
+doc/images/rob_top_congestion.png).
+
+Flat timing of both levels (``make flat-timing CHECK_STAGE=final``, every
+bank's own netlist and parasitics): func setup +7.3 ps at SS, hold +19.1 ps
+at SS and +3.3 ps at FF; shift setup +392.8 ps, hold +3.3 ps at FF.
+
+The clock report (``make clock-report CHECK_STAGE=final``) gives the top's
+own ``clk`` registers 356.4 to 372.6 ps of insertion at SS (16.2 ps of
+spread; 214.5 to 231.9 ps at FF), the banks' registers 16.5 ps earlier on
+average at SS (11.4 ps at FF, budget 30), and ``ring_clk`` 10.8 ps of
+spread. On each bank interface the mean capture side sits between 27.8 ps
+before and 23.8 ps after the mean launch side at SS (``bc_`` out worst at
+-27.8 ps, ``cand_`` in worst at +23.8 ps). The top's registers spread well
+under 60 ps, so the tree is kept as built; the first pass's 171 to 404 ps
+counted the ``ring_clk`` registers and the clock gates' pins with the
+registers.
+
+The same layout timed at 800 ps (``CORE_PERIOD_PS=800``, flat timing, not a
+sign-off) is the starting gap of the 1.25 GHz ECO: setup -23.0 ps at SS
+(TNS -1,136 ps), hold +19.1 ps at SS and +3.3 ps at FF. The worst paths run
+from ``u_dispatch.report_tag_q`` into the write registers' load masks and
+through the merge's rank and held registers:
+
+Setup at SS, 800 ps, flat
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===============================================  ========
+Start                                    End                                              Slack ps
+=======================================  ===============================================  ========
+u_dispatch.report_tag_q[19]$_SDFF_PP0_   u_dispatch.bank_port[1].load_mask_q[21]$_DFF_P_  -23.0
+u_dispatch.report_tag_q[19]$_SDFF_PP0_   u_dispatch.bank_port[7].load_mask_q[21]$_DFF_P_  -22.9
+u_dispatch.report_tag_q[19]$_SDFF_PP0_   u_dispatch.bank_port[4].load_mask_q[21]$_DFF_P_  -22.7
+u_merge.arrival[6].record_q[65]$_DFF_P_  u_merge.held_base[4][2]$_DFF_P_                  -19.8
+u_merge.rank_cross[6][5]$_DFF_P_         u_merge.free_lsq[1]$_SDFF_PP0_                   -19.6
+=======================================  ===============================================  ========
+
