@@ -147,12 +147,12 @@ Merge rank (not changed)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge's rank stage (550 to 800 ps at placement, runs/placement.rst) was
-also restructured, with pairwise compares registered in the compare stage
-and one-hot selection, and the result passed the top bench. Its proof of
-equivalence with the frozen module, a two-copy miter with different
-register encodings, had not ended (PDR and k-induction runs of up to 45
-minutes) when the netlist was frozen, so the merge is unchanged in the
-freeze. Its paths meet at 1.20 GHz; at 800 ps two of the five worst are in
+also restructured in a working copy, with pairwise compares registered in
+the compare stage and one-hot selection. Its proof of equivalence with the
+frozen module, a two-copy miter with different register encodings, had not
+ended (PDR and k-induction runs of up to 45 minutes) when the netlist was
+frozen, so the merge is unchanged in the freeze and the working copy was
+neither benched here nor laid out. Its paths meet at 1.20 GHz; at 800 ps two of the five worst are in
 the merge (see below).
 
 Dispatch ready rule (``top_dispatch``, ``top_tags``)

@@ -144,6 +144,10 @@ report_clock_skew -hold
 
 ## timing repair
 
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+  source $::env(PORT_BUFFER_SETTINGS_TCL)
+}
+
 if {[info exists ::env(REPAIR_VT_LAST)] && $::env(REPAIR_VT_LAST)} {
   repair_timing_helper -skip_vt_swap
 }

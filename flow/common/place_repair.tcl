@@ -5,6 +5,11 @@
 # waits for the clock tree.
 estimate_parasitics -placement
 
+# Port buffers stay where the level asks for them (KEEP_PORT_BUFFERS)
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+  source $::env(PORT_BUFFER_SETTINGS_TCL)
+}
+
 # A level with a threshold budget (REPAIR_VT_LAST) is repaired by sizing and
 # buffering first, and swaps thresholds only on the paths still short
 if {[info exists ::env(REPAIR_VT_LAST)] && $::env(REPAIR_VT_LAST)} {
