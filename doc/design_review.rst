@@ -36,8 +36,10 @@ names the runs only. Their results are kept with the runs.
        straight into the banks' broadcast registers. The latency table
        counts eight cycles.
      - Top ``+test=latency`` (each resolution port, each bank position),
-       bank ``+test=latency``, and routed timing of the broadcast to
-       ``u_bank_4`` (not routed yet).
+       bank ``+test=latency``, and flat timing of the routed levels of the
+       netlist freeze (commit 83941df) from the validation registers to
+       the banks' broadcast registers at SS: +92.5 ps into ``u_bank_4``,
+       +27.3 ps into ``u_bank_0``, the farthest from the east strip.
    * - R2
      - After kills and refills the live stamps span more than half the
        range, so a modulo compare can rank a young entry older, form an

@@ -31,6 +31,29 @@ synthesis of the bank came out far smaller than the plan's estimate, so it
 was set to 48, the top of the range. Dispatch and free rates do not depend
 on it.
 
+The specification's estimates were 31,000 cells a bank, 30,000 at the top
+and about 280,000 placed cells in all. With ``ENTRIES`` at the top of its
+range and no logic added for size, the measured counts are lower for the
+banks and higher for the top:
+
+==========  ==========  ==================  ================================
+Level       Estimate    Measured (placed)   Basis
+==========  ==========  ==================  ================================
+bank        31,000      about 19,500        routed bank of the netlist
+                                            freeze, 48 entries (19,517)
+top         30,000      about 89,000        routed top of the netlist freeze
+                                            (89,081 of its own cells)
+block       280,000     about 245,000       eight banks and the top
+==========  ==========  ==================  ================================
+
+A bank keeps its masks in 3,072 flops and its records in two SRAMs, which is
+about 40% fewer cells than the estimate assumed. The top's own logic
+synthesizes to 65,351 cells, more than twice the estimate, because the tag
+state keeps a branch mask of 32 bits for each of the 64 tags, validation keeps
+its own registers of the tag state, and the merge ranks 16 arrivals against
+16 held ones. About 23,700 cells more are repeaters and hold cells on the
+wires across the top (runs/closure.rst).
+
 A bank keeps the two tag masks of each entry in flops, because a resolution
 clears one column of them in every entry in a single cycle. The commit record
 of each entry (the released physical register, the load-store queue index,
