@@ -81,8 +81,10 @@ shift. Every clock is timed with 25 ps of setup and 8 ps of hold
 uncertainty and 5% on-chip variation.
 
 The timing views carry each level's insertion delay, so the chip's tree can
-balance ``clk`` at the block's pin against them. The figures measured so far
-are all of the 1.20 GHz layouts of commit f7be74e:
+balance ``clk`` at the block's pin against them. The figures below are of
+the 1.20 GHz layouts of the netlist freeze (commit 83941df), from the
+project's clock report on both levels' netlists and parasitics (``make
+clock-report CHECK_STAGE=final``) and from the bank's whole sign-off run:
 
 ==================================  ==================  ==================================
 Figure                              Value               Run
@@ -91,18 +93,23 @@ bank, mean register arrival         177.0 ps SS,        bank whole sign-off run
                                     128.3 ps TT,
                                     101.3 ps FF
 bank, skew between registers        15.5 ps             bank whole sign-off run
-top, own registers at SS            171 to 404 ps       full-pass routed stage report
-top, bank registers at SS           320 to 405 ps       full-pass routed stage report
-bank registers from the top's mean  within 3.5 ps SS,   ``make clock-report
-                                    2.8 ps FF           CHECK_STAGE=final``
+top ``clk`` registers, insertion    356.4 to 372.6 ps   clock report, SS
+                                    SS, 214.5 to
+                                    231.9 ps FF
+bank registers at the top           330.1 to 369.6 ps   clock report, SS
+                                    SS
+bank registers from the top's mean  16.5 ps earlier SS, clock report
+                                    11.4 ps FF
+skew on a bank interface, SS        -27.8 to +23.8 ps   clock report (capture side's mean
+                                                        less the launch side's)
+``ring_clk`` registers, insertion   159.6 to 170.4 ps   clock report, SS
+                                    SS
 ==================================  ==================  ==================================
 
-The top's clock latency and skew as sign-off measures them are to be filled
-from the whole sign-off run of the freeze commit. The ECO rounds leave the
-clock tree as it is, which ``rob_top_1250`` and ``rob_bank_1250`` hold in
-their frozen check, so the 1.25 GHz latencies differ only by the parasitics
-of the nets that a round routed again. The 1.25 GHz latencies are to be
-filled from the whole sign-off run of the freeze commit.
+The ECO rounds leave the clock tree as it is, which ``rob_top_1250`` and
+``rob_bank_1250`` hold in their frozen check, so the 1.25 GHz latencies
+differ only by the parasitics of the nets that a round routes again. No
+1.25 GHz round has been run yet.
 
 Resets
 ------

@@ -261,8 +261,9 @@ cells (36%), against 35,000 to 42,000 (57% to 68%) before.
 
 Flow figures of the routed top: setup +10.3 ps at SS, hold +23.5 ps at SS
 and +8.9 ps at FF, no failing endpoint, no slew or load violation, no router
-violation, 192 tracks of global-route overflow (the congestion map is
-doc/images/rob_top_congestion.png).
+violation, 187 tracks of global-route overflow on 186 gcell edges, all
+resolved by detailed routing (the router's congestion report, drawn in
+doc/images/rob_top_congestion.png, lists 177 tracks on 156 edges).
 
 Flat timing of both levels (``make flat-timing CHECK_STAGE=final``, every
 bank's own netlist and parasitics): func setup +7.3 ps at SS, hold +19.1 ps
