@@ -176,8 +176,12 @@ names the runs only. Their results are kept with the runs.
        included), stated as ``macro_mw.rob_bank`` in the top's sign-off
        configuration. The first top run took the banks' power from their
        Liberty views alone, because the bank had no passing run yet.
-     - The top's next whole sign-off run. The first one (commit f7be74e)
-       passed IR without the banks' load, so it does not cover the case.
+     - The top's whole sign-off run of the netlist freeze (commit
+       83941df): each of the eight banks draws 24.6 mW once in its IR
+       analysis (no SRAM of a bank is an instance of the top), and the
+       drop is 0.88% on VDD and 0.86% on VSS, against the bank's own 1.25%,
+       2.13% in all. The first top run (commit f7be74e) passed IR without
+       the banks' load and does not cover the case.
    * - P1
      - Validation read the registered tag state, which lags the broadcast by
        a cycle. A repeated resolution of a tag in the next cycle was taken

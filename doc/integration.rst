@@ -207,18 +207,18 @@ rising edge, so no lockup latches are needed at the block's edge.
 ``rob_top`` brings out 31 chains on ``scan_in`` and ``scan_out``. The bank
 chains come first: chain ``3k + j`` is chain ``j`` of ``u_bank_k``. Then
 come the top's own chains, with the ring's chain last. The lengths below are
-from ``make scan-shift CHECK_STAGE=final`` on the layouts of f7be74e
-(first full pass), which shifted every chain through the top's pins.
+from ``make scan-shift CHECK_STAGE=final`` on the layouts of the netlist
+freeze (commit 83941df), which shifted every chain through the top's pins.
 
 ===========  ============  ==================  =========================
 Chains       Clock         Flops a chain       Source
 ===========  ============  ==================  =========================
 0 to 23      ``clk``       1,381 or 1,382      three in each bank
-24 to 29     ``clk``       1,277 or 1,278      the top's core logic
+24 to 29     ``clk``       1,373 or 1,374      the top's core logic
 30           ``ring_clk``  56                  the configuration ring
 ===========  ============  ==================  =========================
 
-That is 40,875 scan flops in all. The longest chain shifts in 13.8 us at
+That is 41,448 scan flops in all. The longest chain shifts in 13.8 us at
 100 MHz. Each chain's order, and whether ``scan_out`` shows the shifted bit
 or its complement, is in the scan chain file of the hand-off set. The ECO
 rounds keep every register and its place on its chain, and the 1.25 GHz
@@ -266,16 +266,15 @@ two SRAMs.
 ===========================  ==========  =====================================
 Figure                       Value       Run
 ===========================  ==========  =====================================
-bank power at the workload   24.6 mW     bank whole sign-off run, f7be74e
-bank static IR drop          1.25%       bank whole sign-off run, f7be74e
-top static IR drop           not run     see below
+bank power at the workload   24.6 mW     bank whole sign-off run, 83941df
+bank static IR drop          1.25%       bank whole sign-off run, 83941df
+top static IR drop           0.88% VDD,  top whole sign-off run, 83941df
+                             0.86% VSS
 ===========================  ==========  =====================================
 
-The top's drop at 1.20 GHz is to be filled from the whole sign-off run of
-the freeze commit. At 1.25 GHz ``rob_top_1250`` loads each bank with the
-power of the bank's own 1.25 GHz run, and the power and drop of both levels
-at 1.25 GHz are to be filled from the whole sign-off run of the freeze
-commit.
+The drops of the two levels add to 2.13% at 1.20 GHz, within the
+specification's 3%. At 1.25 GHz ``rob_top_1250`` loads each bank with the
+power of the bank's own 1.25 GHz run; no 1.25 GHz run has been made yet.
 
 Hand-off sets
 -------------
