@@ -86,25 +86,23 @@ the 1.20 GHz layouts of the netlist freeze (commit 83941df), from the
 project's clock report on both levels' netlists and parasitics (``make
 clock-report CHECK_STAGE=final``) and from the bank's whole sign-off run:
 
-==================================  ==================  ==================================
-Figure                              Value               Run
-==================================  ==================  ==================================
-bank, mean register arrival         177.0 ps SS,        bank whole sign-off run
+==================================  ======================  ==================================
+Figure                              Value                   Run
+==================================  ======================  ==================================
+bank, mean register arrival         177.0 ps SS,            bank whole sign-off run
                                     128.3 ps TT,
                                     101.3 ps FF
-bank, skew between registers        15.5 ps             bank whole sign-off run
-top ``clk`` registers, insertion    356.4 to 372.6 ps   clock report, SS
-                                    SS, 214.5 to
-                                    231.9 ps FF
-bank registers at the top           330.1 to 369.6 ps   clock report, SS
-                                    SS
-bank registers from the top's mean  16.5 ps earlier SS, clock report
-                                    11.4 ps FF
-skew on a bank interface, SS        -27.8 to +23.8 ps   clock report (capture side's mean
-                                                        less the launch side's)
-``ring_clk`` registers, insertion   159.6 to 170.4 ps   clock report, SS
-                                    SS
-==================================  ==================  ==================================
+bank, skew between registers        15.5 ps                 bank whole sign-off run
+top ``clk`` registers, insertion    356.4 to 372.6 ps SS,   clock report
+                                    214.5 to 231.9 ps FF
+bank registers at the top           330.1 to 369.6 ps SS    clock report
+bank registers from the top's mean  16.5 ps earlier SS,     clock report
+                                    11.4 ps earlier FF
+skew on a bank interface            -27.8 to +23.8 ps SS    clock report, capture side's mean
+                                                            less the launch side's
+``ring_clk`` registers, insertion   159.6 to 170.4 ps SS    clock report
+top, sign-off latency and skew      338 ps, 18.6 ps         top whole sign-off run
+==================================  ======================  ==================================
 
 The ECO rounds leave the clock tree as it is, which ``rob_top_1250`` and
 ``rob_bank_1250`` hold in their frozen check, so the 1.25 GHz latencies
@@ -114,8 +112,8 @@ differ only by the parasitics of the nets that a round routes again. No
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time,
-in any order, and for any length. Each is synchronized inside the block, and
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time
+and in any order, each for at least two rising edges of its own clock. Each is synchronized inside the block, and
 the constraints bound only the wire from each pin to its synchronizers
 (800 ps in both revisions), with no hold check. No sequence between them is
 needed, and a reset of either domain alone is supported, as the Clocks,
@@ -328,13 +326,12 @@ also says whether the set's GDS and DEF are the files that the run judged.
 Not checked
 -----------
 
-* The top at 1.20 GHz is not signed off. Its open items are in the sign-off
-  pending list, and its verdict is to be filled from the whole sign-off run
-  of the freeze commit.
+* Both levels of the 1.20 GHz revision are signed off (SIGNOFF PASS of both
+  whole runs on the layouts of commit 83941df, the top's with ``levels``
+  and ``record``).
 * No 1.25 GHz sign-off run has been made at either level, and no ECO round
-  has been recorded. The changed instances and worst slack of each round,
-  and both levels' verdicts, are to be filled from the whole sign-off run
-  of the freeze commit.
+  has been recorded, so the 1.25 GHz hand-off sets cannot be built yet.
+  The freeze layouts timed flat at 800 ps read -23.0 ps of setup at SS.
 * The timing views are not compared with flat timing of the routed levels
   at 1.25 GHz. Sign-off times the top with the bank's views as given and
   does not judge them against the bank's layout, and the project's flat

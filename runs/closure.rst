@@ -299,3 +299,99 @@ u_merge.arrival[6].record_q[65]$_DFF_P_  u_merge.held_base[4][2]$_DFF_P_        
 u_merge.rank_cross[6][5]$_DFF_P_         u_merge.free_lsq[1]$_SDFF_PP0_                   -19.6
 =======================================  ===============================================  ========
 
+
+Sign-off of the freeze
+----------------------
+
+``signoff run signoff/rob_bank.toml`` and then ``signoff run
+signoff/rob_top.toml --record`` on the layouts of commit 83941df:
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's ``levels`` check passed against the bank's run on the same GDS,
+and its ``record`` wrote 17 figures to runs/signoff.csv. Worst slack of each
+mode and corner, in ps:
+
+========  ======  ========  =======  ========  =======
+Mode      Corner  Bank      Bank     Top       Top
+                  setup     hold     setup     hold
+========  ======  ========  =======  ========  =======
+func      SS      +69.4     +21.3    +8.3      +23.6
+func      TT      +163.2    +14.9    +80.9     +15.1
+func      FF      +195.6    +9.2     +117.6    +8.6
+shift     SS      +4,720.7  +21.3    +401.6    +23.6
+shift     TT      +4,783.3  +14.9    +533.3    +15.1
+shift     FF      +4,816.6  +9.2     +603.7    +8.6
+========  ======  ========  =======  ========  =======
+
+==========================  =====================  ========================
+Figure                      Bank                   Top
+==========================  =====================  ========================
+power at the workload       24.6 mW (SRAMs 17.2)   226.7 mW (banks 196.8)
+static IR drop              1.25%                  0.88%
+clock latency, skew         177 ps, 15.5 ps        338 ps, 18.6 ps
+clock slew at registers     27.4 ps                32.7 ps
+DRC                         0 judged markers       0 judged markers
+                            (19,704 in rules       (136,228 in 16 rules
+                            stock blocks break)    stock blocks break)
+==========================  =====================  ========================
+
+The DRC deck ran on 173 of the top's 864 windows, as the command draws
+them. The five worst paths of each level, setup at SS and hold at FF, in
+the functional mode:
+
+rob_bank, setup at SS
+~~~~~~~~~~~~~~~~~~~~~
+
+========================  =======================================  ========
+Start                     End                                      Slack ps
+========================  =======================================  ========
+bc_br_tag_q[6]$_DFF_P_    u_entry.entry[5].eligible_q$_SDFF_PP0_   +69.4
+bc_kill_tag_q[3]$_DFF_P_  u_entry.entry[35].eligible_q$_SDFF_PP0_  +75.7
+wr_entry_q[1]$_DFF_P_     u_entry.entry[44].eligible_q$_SDFF_PP0_  +83.3
+bc_kill_tag_q[3]$_DFF_P_  u_entry.entry[13].eligible_q$_SDFF_PP0_  +84.9
+wr_entry_q[0]$_DFF_P_     u_entry.entry[10].killed_q$_DFF_P_       +85.3
+========================  =======================================  ========
+
+rob_bank, hold at FF
+~~~~~~~~~~~~~~~~~~~~
+
+========================================  =================================================================  ========
+Start                                     End                                                                Slack ps
+========================================  =================================================================  ========
+bc_br_tag_q[11]$_DFF_P_                   wr_load_mask_q[9]$_DFF_P_                                          +9.2
+u_entry.entry[25].load_q[31]$_DFF_P_      u_entry.entry[19].load_q[18]$_DFF_P_                               +9.3
+u_entry.entry[25].nominated_q$_SDFF_PP0_  u_age.side[1].pair_row[2].pair_column[1].stored.row_older$_DFF_P_  +9.4
+u_entry.entry[8].load_q[25]$_DFF_P_       u_entry.entry[32].load_q[26]$_DFF_P_                               +9.4
+u_entry.entry[25].load_q[25]$_DFF_P_      u_entry.entry[21].load_q[31]$_DFF_P_                               +9.5
+========================================  =================================================================  ========
+
+rob_top, setup at SS
+~~~~~~~~~~~~~~~~~~~~
+
+==============  ==================================  ========
+Start           End                                 Slack ps
+==============  ==================================  ========
+res_ld_tag[6]   u_resolve.ld_hot_q[56]$_SDFF_PP0_   +8.3
+res_br_tag[7]   u_resolve.br_hot_q[59]$_SDFF_PP0_   +8.6
+res_ld_tag[3]   u_resolve.ld_hot_q[27]$_SDFF_PP0_   +8.9
+res_ld_tag[19]  u_resolve.ld_hot_q[116]$_SDFF_PP0_  +9.0
+res_br_tag[14]  u_resolve.br_hot_q[80]$_SDFF_PP0_   +9.2
+==============  ==================================  ========
+
+rob_top, hold at FF
+~~~~~~~~~~~~~~~~~~~
+
+=========================================  =========================================  ========
+Start                                      End                                        Slack ps
+=========================================  =========================================  ========
+ring_in_data[24]                           u_ring.ring_out_data[24]$_SDFF_PP0_        +8.6
+u_merge.free_entry[37]$_SDFF_PP0_          u_merge.free_entry[1]$_SDFF_PP0_           +9.4
+u_dispatch.res_alloc_entry[56]$_SDFF_PP0_  u_dispatch.res_alloc_entry[54]$_SDFF_PP0_  +9.7
+u_merge.rank_record[10][33]$_DFF_P_        u_merge.rank_record[8][33]$_DFF_P_         +9.8
+u_dispatch.res_alloc_entry[38]$_SDFF_PP0_  u_dispatch.res_alloc_entry[39]$_SDFF_PP0_  +10.2
+=========================================  =========================================  ========
+

@@ -150,7 +150,7 @@ passes on 45ef556 in Verilator and in the simulator, and on 74b4c97 in the
 sign-off bench check (Verilator).
 
 A reset pulse between two clock edges
-------------------------------------
+-------------------------------------
 
 A core reset pulse that no rising clock edge sees frees stale entries. With
 ``rst_n`` low for 0.3 ns just after a falling edge, in the corner run's

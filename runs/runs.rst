@@ -22,12 +22,32 @@ signoff               f7be74e   rob_bank  whole sign-off  +69.4    0.0       +9.
 signoff               f7be74e   rob_top   whole sign-off  -8.9     -8.9      n/r    n/a       n/r    12,098
 ci                    ec0b769   rob_top   detailed route  -14.9    -26.4     +5.3   n/a       0      n/r
 slack-electrical      ec0b769   rob_top   sign-off STA    -23.3    -125      n/r    n/a       n/a    n/r
+no-grt-repair         ec0b769   rob_top   detailed route  -15.4    -349.2    +6.3   n/r       0      n/r
+pins (2)              0c973bd   rob_top   detailed route  +20.0    0.0       +10.0  232       0      10,956
+tags (2)              64a826b   rob_top   detailed route  -0.7     -0.8      +7.5   n/r       0      10,762
+margin-10 (2)         74b4c97   rob_top   detailed route  +8.5     0.0       +7.5   n/r       0      n/r
+resolve (2)           0611aa7   rob_top   detailed route  +13.9    0.0       +2.1   n/r       0      11,158
+ready-rule (2)        35f3f3c   rob_top   detailed route  +10.6    0.0       +2.0   n/r       0      11,276
+vt-last-m40 (2)       35f3f3c   rob_top   detailed route  +17.2    0.0       +3.5   n/r       0      11,325
+vt-last-m20 (2)       9d309ac   rob_top   detailed route  +11.8    0.0       +2.1   n/r       0      n/r
+slack-electrical      9d309ac   rob_top   sign-off STA    +6.0     0.0       +9.7   n/a       n/a    n/r
+freeze                83941df   rob_top   detailed route  +10.3    0.0       +8.9   187       0      11,551
+signoff               83941df   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
+signoff               83941df   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
+flat-800 (3)          83941df   both      flat STA        -23.0    -1,136    +3.3   n/a       n/a    n/a
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
 
 (1) Synthesis' own estimate for the 800 ps RTL clock, with wires estimated
-from fan-out; not a layout figure. n/r: not run at that stage. n/a: does not
+from fan-out; not a layout figure.
+
+(2) A trial in a flow variant of the build, on the RTL of the commit given and
+the settings that runs/closure.rst names; the ``freeze`` row is the layout
+that was signed off.
+
+(3) The freeze layouts timed at 800 ps (``CORE_PERIOD_PS=800``), not a
+sign-off. n/r: not run at that stage. n/a: does not
 apply.
 
 Records
@@ -38,3 +58,5 @@ Records
 * ``north-band.rst``: the height of the top's north band
 * ``mutants.rst``: the first mutant runs and the survivors
 * ``first-full-pass.rst``: clock trees, routing and the first whole sign-off runs
+* ``closure.rst``: the top's closure at 1.20 GHz, the RTL changes after the
+  freeze and the netlist freeze

@@ -13,3 +13,20 @@ rob_bank,setup_slack_ns,0.069416
 rob_bank,synth_cells,17073
 rob_bank,timed_endpoints,17036
 rob_bank,wire_length_um,116094
+rob_top,bench_cycles,3543
+rob_top,bench_dispatch_per_kcycle,7948
+rob_top,bench_free_per_kcycle,7940
+rob_top,bench_resolve_to_free_cycles,8
+rob_top,cell_area_um2,11550.7
+rob_top,core_area_um2,83371.9
+rob_top,die_area_um2,83656.1
+rob_top,excepted_endpoints,88
+rob_top,exceptions,10
+rob_top,hold_slack_ns,0.008589
+rob_top,max_delays_ns,0.8
+rob_top,period_ns,0.8333
+rob_top,power_mw,226.655
+rob_top,setup_slack_ns,0.008261
+rob_top,synth_cells,65343
+rob_top,timed_endpoints,37110
+rob_top,wire_length_um,976243

@@ -7,38 +7,45 @@ older branch and load has resolved, and returns up to eight freed entries a
 cycle to rename. It is built in ASAP7 at 1.20 GHz, to be raised to 1.25 GHz
 by a timing ECO.
 
-![rob_top placed](doc/images/rob_top_placed.png)
+![rob_top routed](doc/images/rob_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run in both modes at SS, TT and FF. The bank is signed off
-at 1.20 GHz: `signoff run signoff/rob_bank.toml` gave SIGNOFF PASS on the
-bank laid out from commit f7be74e, whose RTL and flow are unchanged since.
-The top misses setup by 8.9 ps on one port path and has the open items
-listed below. The 1.25 GHz ECO has not started.
+Both levels are signed off at 1.20 GHz: on the layouts built from commit
+83941df, the netlist freeze, `signoff run signoff/rob_bank.toml` and then
+`signoff run signoff/rob_top.toml --record` both ended SIGNOFF PASS.
+The 1.25 GHz revision is not signed off: its ECO scripts, sign-off
+configurations and hand-off targets exist, and no round has been signed off.
 
 ## Targets
 
-Figures come from the whole sign-off runs of 2026-12-20 on the layouts built
-from commit f7be74e (bank routed at 19:30, top at 19:47), and the benches
-from commit f68d4b7, unless the row says otherwise. Slack is at SS, 0.63 V,
+Figures come from the whole sign-off runs of 2026-12-21 on the layouts built
+from commit 83941df (bank run of 02:23, top run of 02:49 with `--record`),
+from the project's checks on the same layouts, and from the benches and
+mutant run on its RTL, unless the row says otherwise. Slack is at SS, 0.63 V,
 100 C with 5% OCV and 25 ps of setup uncertainty; hold is at FF with 8 ps.
-[runs/runs.rst](runs/runs.rst) tables every run.
+[runs/runs.rst](runs/runs.rst) tables every run and
+[runs/closure.rst](runs/closure.rst) records how the top was closed.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock | 1.20 GHz (833.3 ps) | bank +69 ps; top -23.3 ps on 31 endpoints (missed; -8.9 ps on one in the whole run of f7be74e's layout) | bank whole run; top `--only slack,electrical` on ec0b769's layout |
-| Core clock after the ECO | 1.25 GHz (800 ps) | not started | |
-| Hold | no violation, FF | bank +9.2 ps; top +9.0 ps | whole runs; top from its routed stage report |
-| Dispatch rate | at least 7,900 per 1,000 cycles | 8,000 | bench `workload` |
-| Free rate | at least 7,900 per 1,000 cycles | 7,994 | bench `workload` |
-| Resolution to free | at most 9 cycles | 8 (workload), 9 (operation accepted with its resolution) | bench `workload`, `latency` |
-| SLVT share | at most 25% of cells | bank 0.5%, top 24.4% | `make checks CHECK_STAGE=final` |
-| Partition utilization, outline | 56%, rectangular 1.5:1 | 56.2% at 1.497:1 at the floorplan; 60.8% routed | check-targets, bank sign-off |
-| Channels between partitions | at most 12 um | 11.964 um | check-targets |
-| Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | whole runs |
-| Static IR drop | 1.5% a level | bank 1.25% | bank sign-off (top: see below) |
-| Bank select-and-update | one cycle | one-cycle loop; bank meets timing | bank sign-off |
-| Block size | about 280,000 placed cells | about 254,000 (bank 19,517, top 97,955 with taps) | routed stage reports |
+| Target | Specification | 1.20 GHz | 1.25 GHz | Run |
+| --- | --- | --- | --- | --- |
+| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | not signed off; the freeze layout timed flat at 800 ps reads -23.0 ps (bank alone +29.1 ps) | whole runs; `CORE_PERIOD_PS=800 make flat-timing` |
+| Hold | no violation, FF | bank +9.2 ps; top +8.6 ps | not run | whole runs |
+| Flat timing of both levels | setup at SS, hold at FF | +7.3 ps, +3.3 ps | see core clock | `make flat-timing CHECK_STAGE=final` |
+| Dispatch rate | at least 7,900 per 1,000 cycles | 7,948 | same RTL | bench `workload` |
+| Free rate | at least 7,900 per 1,000 cycles | 7,940 | same RTL | bench `workload` |
+| Resolution to free | at most 9 cycles | 8 (workload), 9 (operation accepted with its resolution) | same RTL | bench `workload`, `latency` |
+| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | not run | `make check-targets CHECK_STAGE=final` |
+| Partition utilization, outline | 56%, rectangular 1.5:1 | 56.2% at 1.497:1 at the floorplan; 60.8% routed | frozen | check-targets, bank sign-off |
+| Outline | frozen at RTL freeze | bank die 5,767.8 um2, top die 83,656.1 um2 (goals met) | frozen | whole runs |
+| Channels between partitions | at most 12 um | 11.964 um | frozen | check-targets |
+| Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | not run | whole runs |
+| Static IR drop | 3% in all, 1.5% a level | bank 1.25%; top 0.88% (VDD), 0.86% (VSS); 2.13% in all | not run | whole runs |
+| Bank select-and-update | one cycle | one-cycle loop; bank meets timing | same RTL | bank sign-off |
+| Mutants, coverage | bars of the sign-off command | bank 30 of 30, top 29 of 30; 100% lines and branches | same RTL | whole runs |
+| Block size | about 280,000 placed cells | about 245,000 (bank 19,517, top 89,081) | | routed layouts |
+
+The SRAMs are loaded at their Liberty power at the workload (8.6 mW each),
+above the specification's 2 mW, so both IR figures keep a margin. The top's
+figure counts each bank's own whole-run power once (24.6 mW).
 
 ## Status
 
@@ -48,36 +55,42 @@ Closed:
   [doc/interface.rst](doc/interface.rst) and the review table in
   [doc/design_review.rst](doc/design_review.rst);
 - the Murphi models of the tag protocol and the dispatch pipeline
-  (`make -C model`);
-- the RTL of both levels, and RTL freeze (below);
+  (`make -C model`: no error, all 17 seeded faults found);
+- the RTL of both levels, the RTL freeze and the netlist freeze (below);
 - the reference model and both self-checking testbenches (top 12 runs, bank
-  7), passing in Verilator and in the simulator; coverage 100% of lines and branches at both
-  levels, mutants 30 of 30 (bank) and 28 of 30 (top);
+  7), passing in Verilator and in the simulator; coverage 100% of lines and
+  branches at both levels, mutants 30 of 30 (bank) and 29 of 30 (top);
 - synthesis, floorplan, scan, clock tree, routing, fill and GDS of both
-  levels, the bank's views and the hand-off sets (`make handoff-bank
-  handoff-top`);
-- equivalence of both routed netlists to the RTL, in CI;
-- the project's own checks: outline and utilization, channels, SLVT share,
-  routing layers, scan shift through all 31 chains, the four-state run, flat
-  timing across the levels and the clock report (`make checks`).
+  levels, the views and the hand-off sets (`make handoff`);
+- SIGNOFF PASS of both levels at 1.20 GHz, in func and shift at SS, TT and
+  FF, with the top's `levels` and `record` checks;
+- equivalence of both routed netlists to the RTL, in CI and at sign-off;
+- the project's own checks on the routed levels: outline and utilization,
+  channels, SLVT share, routing layers, scan shift through all 31 chains
+  (41,448 flops), the four-state run, flat timing across the levels and the
+  clock report (`make checks CHECK_STAGE=final`).
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open:
 
-- top setup at SS: -23.3 ps on 31 endpoints, worst from the dispatch ports
-  to `u_dispatch.disp_ready`, on the layout of commit ec0b769 (the whole run
-  on the layout of f7be74e read -8.9 ps on one endpoint, and flat timing of
-  both levels -7.6 ps on the same one);
-- the top's slew on the banks' `scan_en` pins failed the whole run of
-  f7be74e's layout and passes on ec0b769's (`--only slack,electrical`);
-- the top's `levels` and `record` checks, which need the bank's passing run
-  on the same GDS and a whole top run with `--record` (about an hour);
-- the 1.25 GHz ECO and its sign-off configurations.
+- the 1.25 GHz revision: the ECO round (`make eco-bank eco-top`), its count
+  of changed instances against 3%, the configurations
+  `signoff/rob_bank_1250.toml` and `signoff/rob_top_1250.toml` and the
+  1.25 GHz hand-off targets are written; no round has been signed off, and
+  runs/eco-1250.rst does not exist yet;
+- the top's candidate-reset mutant survives; its bank half is proved and
+  its merge half is undecided (runs/mutants.rst);
+- the merge's rank stage was not restructured in the freeze (its proof did
+  not end in time); two of the five worst paths at 800 ps are in it.
 
-## RTL freeze
+## Netlist freeze
 
-The RTL is frozen at commit 656b9dc, the last change to `rtl/`. Every later
-RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`. The outlines are frozen with it:
+The RTL was frozen at commit 656b9dc. Three changes followed, each for a
+sign-off or placement report and recorded with its proof in
+[runs/closure.rst](runs/closure.rst): the tag list refill, the broadcast
+validation and the dispatch ready rule. The netlist of the 1.20 GHz
+revision is frozen at commit 83941df, and `make` rebuilds its routed
+databases, from which the 1.25 GHz ECO starts, from committed files. The
+outlines are unchanged since the RTL freeze:
 
 | Outline | Size um | Area um2 |
 | --- | --- | --- |
@@ -95,8 +108,9 @@ and CI targets (`scripts/check_floorplan.tcl`, `scripts/check_layout.tcl`),
 and proves both routed netlists equal to the RTL. `.ci/run` installs what it
 needs and calls it.
 
-Other targets: `make synth`, `make handoff-bank handoff-top`, `make
-pictures`, `make checks`, `make -C model` (the protocol models; needs
+Other targets: `make synth`, `make handoff` (the hand-off sets of both
+revisions and levels), `make pictures`, `make checks`, `make eco-bank
+eco-top` (a 1.25 GHz ECO round), `make -C model` (the protocol models; needs
 Debian's `rumur`), and `make signoff` (every level, then the sign-off
 command, bank first).
 
