@@ -13,6 +13,20 @@ rob_bank,setup_slack_ns,0.069416
 rob_bank,synth_cells,17073
 rob_bank,timed_endpoints,17036
 rob_bank,wire_length_um,116094
+rob_bank_1250,bench_bank_free_per_kcycle,963
+rob_bank_1250,bench_cycles,2343
+rob_bank_1250,cell_area_um2,2967.98
+rob_bank_1250,core_area_um2,5694.42
+rob_bank_1250,die_area_um2,5767.85
+rob_bank_1250,excepted_endpoints,0
+rob_bank_1250,exceptions,2
+rob_bank_1250,hold_slack_ns,0.009197
+rob_bank_1250,period_ns,0.8
+rob_bank_1250,power_mw,25.4619
+rob_bank_1250,setup_slack_ns,0.036116
+rob_bank_1250,synth_cells,17073
+rob_bank_1250,timed_endpoints,17036
+rob_bank_1250,wire_length_um,116094
 rob_top,bench_cycles,3543
 rob_top,bench_dispatch_per_kcycle,7948
 rob_top,bench_free_per_kcycle,7940
