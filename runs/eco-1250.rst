@@ -55,3 +55,24 @@ bank untouched and the round's DEF is byte for byte the frozen start, which
 the check refuses as "the final layout itself"; the project's own count
 finds no instance added, moved, resized or swapped. The item is listed in
 signoff/pending with a ``tool:`` reason.
+
+The top's run (without ``--record``) on round 2 passed slack, hold,
+electrical, frozen (logic, pins, pin order, outline and clock tree kept),
+equivalence, IR and DRC. At 800 ps:
+
+========  ======  ========  =======
+Mode      Corner  Setup ps  Hold ps
+========  ======  ========  =======
+func      SS      +4.5      +22.3
+func      TT      +76.8     +15.1
+func      FF      +108.5    +8.6
+shift     SS      +401.6    +22.3
+shift     TT      +533.3    +15.1
+shift     FF      +603.7    +8.6
+========  ======  ========  =======
+
+The static drop is 0.91% on VDD and 0.89% on VSS with each bank at its own
+1.25 GHz power (25.5 mW), and the bank's own is 1.29%, 2.20% in all. The
+top's ``levels`` check needs the bank's run to pass, which it does not only
+because of the bank's ``frozen`` row, and its ``record`` needs a run with
+``--record``; both are listed in signoff/pending.

@@ -12,8 +12,13 @@ by a timing ECO.
 Both levels are signed off at 1.20 GHz: on the layouts built from commit
 83941df, the netlist freeze, `signoff run signoff/rob_bank.toml` and then
 `signoff run signoff/rob_top.toml --record` both ended SIGNOFF PASS.
-The 1.25 GHz revision is not signed off: its ECO scripts, sign-off
-configurations and hand-off targets exist, and no round has been signed off.
+The 1.25 GHz revision is not signed off. Two ECO rounds have run on both
+levels ([runs/eco-1250.rst](runs/eco-1250.rst)); the bank meets 800 ps
+without change, and the top's first round took it from -23.0 ps to +2.9 ps
+by the flow's own timing, changing 965 of its 89,089 instances (0.06%
+added or moved). At sign-off on round 2 the top meets 800 ps with +4.5 ps of
+setup at SS and +8.6 ps of hold at FF, and the bank with +36.1 ps; the
+items still open are in [signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -27,18 +32,18 @@ mutant run on its RTL, unless the row says otherwise. Slack is at SS, 0.63 V,
 
 | Target | Specification | 1.20 GHz | 1.25 GHz | Run |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | not signed off; the freeze layout timed flat at 800 ps reads -23.0 ps (bank alone +29.1 ps) | whole runs; `CORE_PERIOD_PS=800 make flat-timing` |
-| Hold | no violation, FF | bank +9.2 ps; top +8.6 ps | not run | whole runs |
+| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | bank +36.1 ps; top +4.5 ps (sign-off runs of round 2, not signed off) | whole runs; `rob_bank_1250`, `rob_top_1250` on round 2 |
+| Hold | no violation, FF | bank +9.2 ps; top +8.6 ps | bank +9.2 ps; top +8.6 ps | whole runs |
 | Flat timing of both levels | setup at SS, hold at FF | +7.3 ps, +3.3 ps | see core clock | `make flat-timing CHECK_STAGE=final` |
 | Dispatch rate | at least 7,900 per 1,000 cycles | 7,948 | same RTL | bench `workload` |
 | Free rate | at least 7,900 per 1,000 cycles | 7,940 | same RTL | bench `workload` |
 | Resolution to free | at most 9 cycles | 8 (workload), 9 (operation accepted with its resolution) | same RTL | bench `workload`, `latency` |
-| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | not run | `make check-targets CHECK_STAGE=final` |
+| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | bank 0.45%, top 12.58% (round 2) | `make check-targets CHECK_STAGE=final` |
 | Partition utilization, outline | 56%, rectangular 1.5:1 | 56.2% at 1.497:1 at the floorplan; 60.8% routed | frozen | check-targets, bank sign-off |
 | Outline | frozen at RTL freeze | bank die 5,767.8 um2, top die 83,656.1 um2 (goals met) | frozen | whole runs |
 | Channels between partitions | at most 12 um | 11.964 um | frozen | check-targets |
 | Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | not run | whole runs |
-| Static IR drop | 3% in all, 1.5% a level | bank 1.25%; top 0.88% (VDD), 0.86% (VSS); 2.13% in all | not run | whole runs |
+| Static IR drop | 3% in all, 1.5% a level | bank 1.25%; top 0.88% (VDD), 0.86% (VSS); 2.13% in all | bank 1.29%; top 0.91% (VDD), 0.89% (VSS); 2.20% in all | whole runs |
 | Bank select-and-update | one cycle | one-cycle loop; bank meets timing | same RTL | bank sign-off |
 | Mutants, coverage | bars of the sign-off command | bank 30 of 30, top 29 of 30; 100% lines and branches | same RTL | whole runs |
 | Block size | about 280,000 placed cells | about 245,000 (bank 19,517, top 89,081) | | routed layouts |
@@ -72,11 +77,13 @@ Closed:
 
 Open:
 
-- the 1.25 GHz revision: the ECO round (`make eco-bank eco-top`), its count
-  of changed instances against 3%, the configurations
+- the 1.25 GHz revision and release 1.0: the rounds
+  (`make eco-bank eco-views-bank eco-top`, `ECO_ROUND=N`), their count of
+  changed instances against 3%, the configurations
   `signoff/rob_bank_1250.toml` and `signoff/rob_top_1250.toml` and the
-  1.25 GHz hand-off targets are written; no round has been signed off, and
-  runs/eco-1250.rst does not exist yet;
+  1.25 GHz hand-off targets exist, and two rounds are recorded in
+  [runs/eco-1250.rst](runs/eco-1250.rst); neither level is signed off at
+  1.25 GHz (see [signoff/pending](signoff/pending)), and no release is made;
 - the top's candidate-reset mutant survives; its bank half is proved and
   its merge half is undecided (runs/mutants.rst);
 - the merge's rank stage was not restructured in the freeze (its proof did
