@@ -35,6 +35,10 @@ freeze                83941df   rob_top   detailed route  +10.3    0.0       +8.
 signoff               83941df   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
 signoff               83941df   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
 flat-800 (3)          83941df   both      flat STA        -23.0    -1,136    +3.3   n/a       n/a    n/a
+eco1 (4)              b7fcfd3   rob_top   ECO round       +2.9     0.0       +9.9   n/a       0      n/r
+eco2 (4)              b7fcfd3   rob_top   ECO round       +2.9     0.0       +9.9   n/a       0      n/r
+signoff-1250          b7fcfd3   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
+signoff-1250          9d9570e   rob_top   whole sign-off  +4.5     0.0       +8.6   n/a       0      n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -47,7 +51,10 @@ the settings that runs/closure.rst names; the ``freeze`` row is the layout
 that was signed off.
 
 (3) The freeze layouts timed at 800 ps (``CORE_PERIOD_PS=800``), not a
-sign-off. n/r: not run at that stage. n/a: does not
+sign-off.
+
+(4) At 800 ps, the round's own timing (runs/eco-1250.rst); the bank's rounds
+changed nothing and stayed at +29.1 ps. n/r: not run at that stage. n/a: does not
 apply.
 
 Records
