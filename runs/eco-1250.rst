@@ -75,4 +75,12 @@ The static drop is 0.91% on VDD and 0.89% on VSS with each bank at its own
 1.25 GHz power (25.5 mW), and the bank's own is 1.29%, 2.20% in all. The
 top's ``levels`` check needs the bank's run to pass, which it does not only
 because of the bank's ``frozen`` row, and its ``record`` needs a run with
-``--record``; both are listed in signoff/pending.
+``--record``; both are listed in signoff/pending. The run ended
+
+.. code-block:: text
+
+   SIGNOFF FAIL rob_top_1250 (not signed off): 29 passed; failed: record; open: levels; not applicable: antenna, rebuilt, faults
+
+``record`` fails because runs/signoff.csv has no row for ``rob_top_1250``
+yet, which a run with ``--record`` writes. Next: that run, and the bank's
+``frozen`` row settled, before release 1.0.

@@ -18,7 +18,9 @@ without change, and the top's first round took it from -23.0 ps to +2.9 ps
 by the flow's own timing, changing 965 of its 89,089 instances (0.06%
 added or moved). At sign-off on round 2 the top meets 800 ps with +4.5 ps of
 setup at SS and +8.6 ps of hold at FF, and the bank with +36.1 ps; the
-items still open are in [signoff/pending](signoff/pending).
+items still open are in [signoff/pending](signoff/pending). The top's
+1.25 GHz run passed 29 checks and failed only `record`, for want of a run
+with `--record`.
 
 ## Targets
 
