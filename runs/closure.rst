@@ -152,7 +152,17 @@ the compare stage and one-hot selection. Its proof of equivalence with the
 frozen module, a two-copy miter with different register encodings, had not
 ended (PDR and k-induction runs of up to 45 minutes) when the netlist was
 frozen, so the merge is unchanged in the freeze and the working copy was
-neither benched here nor laid out. Its paths meet at 1.20 GHz; at 800 ps two of the five worst are in
+neither benched here nor laid out.
+
+The proof ended after the freeze, by a chain of three equivalence steps
+through two intermediate designs (8,245, 7,397 and 6,791 points proved),
+with a direct bounded check of depth 3 from reset; the working copy passed
+the top bench with the frozen figures. By logic depth, with u_merge
+synthesized alone for 520 ps, its worst path went from 618 to 504 ps, but
+in the project's synthesis at 800 ps its new hold-count registers read 690
+to 734 ps, no better than before. It stays out: the netlist is frozen, and
+the 1.25 GHz revision may change only sizes, thresholds, buffers and
+places. Its paths meet at 1.20 GHz; at 800 ps two of the five worst are in
 the merge (see below).
 
 Dispatch ready rule (``top_dispatch``, ``top_tags``)
