@@ -4,6 +4,9 @@
 ECO_THREADS := 4
 export ECO_REPAIR_TCL := $(CURDIR)/tools/eco_repair.tcl
 
+# What a round's stamp hashes from here (flow/eco.mk)
+ECO_TOOL_FILES := tools/eco.mk tools/eco_repair.tcl
+
 ECO_START_VARIANT := $(if $(filter 1,$(ECO_ROUND)),base,eco$(shell expr $(ECO_ROUND) - 1))
 eco_results = $(call layout_work,$(1))/results/asap7/$(1)/eco$(ECO_ROUND)
 eco_start = $(call layout_work,$(1))/results/asap7/$(1)/$(ECO_START_VARIANT)
@@ -24,7 +27,8 @@ $(call eco_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco/round.tcl RUN_LOG_NAME_ST
   ECO_START_DB=$(call eco_start,$(1))/6_1_fill.odb ECO_START_SPEF=$(call eco_start,$(1))/6_final.spef \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_VT_SUFFIXES="$(ECO_VT_SUFFIXES)" ECO_VT_PASSES=$(ECO_VT_PASSES) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
-  ECO_REROUTE_HALO=$(ECO_REROUTE_HALO),$(2))
+  ECO_REROUTE_HALO=$(ECO_REROUTE_HALO) \
+  ECO_ENDPOINTS=$(if $(ECO_ENDPOINTS_$(1)_$(ECO_ROUND)),$(CURDIR)/$(ECO_ENDPOINTS_$(1)_$(ECO_ROUND))),$(2))
 $(call eco_flow,$(1),do-finish do-gds,$(2))
 mkdir -p $(call eco_out,$(1))
 cp $(call eco_results,$(1))/6_final.def $(call eco_out,$(1))/final.def

@@ -9,6 +9,7 @@ EQUIV_TOOL := eqcheck
 export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
 
 SYNTH_VERSION := $(SYNTH_TOOL) --version
+LAYOUT_VERSION := $(LAYOUT_TOOL) -version
 TOOL_VERSIONS := { $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1
 
 # synthesis
