@@ -16,7 +16,7 @@ REGFILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: all synth synth-bank synth-top synth-depth layout early early-bank early-top \
-        check check-bank check-top signoff ci versions FORCE
+        check check-bank check-top signoff release ci versions FORCE
 
 all: synth layout
 
@@ -112,10 +112,19 @@ check-bank:
 check-top:
 	signoff run signoff/rob_top.toml --only lock,design,bench,mutants,coverage
 
-# The bank is signed off whole before the top, whose levels check needs it.
-signoff: all
-	signoff run signoff/rob_bank.toml
-	signoff run signoff/rob_top.toml
+# Both revisions of both levels, each bank before its top, whose levels
+# check needs it: 1.20 GHz on the frozen layouts, 1.25 GHz on the last ECO
+# round. A verdict of OPEN (all that failed is listed in signoff/pending)
+# does not stop make; FAIL does.
+SIGNOFF_RUNS := signoff/rob_bank.toml signoff/rob_top.toml \
+  "signoff/rob_bank_1250.toml -D round=$(ECO_LAST_ROUND)" "signoff/rob_top_1250.toml -D round=$(ECO_LAST_ROUND)"
+
+signoff: all eco
+	@for run in $(SIGNOFF_RUNS); do echo "signoff run $$run"; signoff run $$run || exit 1; done
+
+# The release bars on the same four runs; nothing may be open
+release: all eco
+	@for run in $(SIGNOFF_RUNS); do echo "signoff run $$run --release"; signoff run $$run --release || exit 1; done
 
 ci: check synth early $(CI_GOALS)
 

@@ -7,6 +7,11 @@
 ECO_ROUND ?= 1
 ECO_PERIOD_PS := 800
 
+# The rounds that make the 1.25 GHz revision (runs/eco-1250.rst); its
+# sign-off runs and hand-off sets take the last
+ECO_ROUNDS := 1 2 3
+ECO_LAST_ROUND := $(lastword $(ECO_ROUNDS))
+
 # The router's extraction read the top's setup 8.4 ps better than sign-off
 # on the same layout (-14.9 against -23.3 ps, runs ci and slack-electrical
 # of ec0b769), so setup is repaired to 10 ps.
@@ -21,6 +26,13 @@ ECO_VT_SUFFIXES := _R _L _SL
 ECO_VT_PASSES := 4
 ECO_SLVT_LIMIT := 25
 
+# Endpoints that a round takes to the fastest threshold along their worst
+# path, by level and round (ECO_ENDPOINTS_LEVEL_ROUND). Round 3 of the top
+# takes those that flat timing across both levels found under the setup
+# margin on round 2; flat timing counts port budgets from the register
+# nearest the mean of all registers, the banks' included.
+ECO_ENDPOINTS_rob_top_3 := flow/eco/round3_endpoints.txt
+
 # Where the router stops on a net beside the changes, the nets of every
 # cell within this many um of a changed cell are routed again
 ECO_REROUTE_HALO := 1
@@ -30,6 +42,33 @@ ECO_CHANGE_LIMIT := 3
 
 # Fill, taps and end caps carry no logic and are not counted as instances
 ECO_UNCOUNTED := FILLER* DECAP* TAPCELL*
+
+
+## rounds as stages
+
+# Round N of a level runs again when the hash of its start database (the
+# routed database of round N-1, or the frozen one), of the round's scripts
+# and settings, or, at the top, of the bank's round N views changes. make eco
+# builds every round and the views of the last.
+eco_db = build/$(1)/flow/results/asap7/$(1)/$(if $(filter 1,$(2)),base,eco$(shell expr $(2) - 1))
+eco_prev_gds = $(if $(filter 1,$(2)),build/$(1)/final.gds,build/$(1)/eco$(shell expr $(2) - 1)/final.gds)
+eco_bank_views = $(foreach c,SS TT FF,build/rob_bank/eco$(1)/rob_bank_$(c).lib) build/rob_bank/eco$(1)/rob_bank.lef
+
+# $(call eco_stage,LEVEL,ROUND,GOAL,FILES,PREREQUISITES)
+define eco_stage
+build/$(1)/eco$(2)/stamp: FORCE $(call eco_prev_gds,$(1),$(2)) $(5)
+	$$(call layout_stamp,$(call eco_db,$(1),$(2))/6_1_fill.odb $(call eco_db,$(1),$(2))/6_final.spef \
+	  flow/eco.mk flow/eco/round.tcl scripts/eco_count.tcl $$(ECO_TOOL_FILES) $$(ECO_ENDPOINTS_$(1)_$(2)) $(4))
+build/$(1)/eco$(2)/final.gds: build/$(1)/eco$(2)/stamp
+	$$(MAKE) $(3) ECO_ROUND=$(2)
+endef
+
+$(foreach r,$(ECO_ROUNDS),$(eval $(call eco_stage,rob_bank,$(r),eco-bank,,)))
+$(foreach r,$(ECO_ROUNDS),$(eval $(call eco_stage,rob_top,$(r),eco-top,\
+  $(call eco_bank_views,$(r)) build/rob_bank/eco$(r)/final.gds,build/rob_bank/eco$(r)/rob_bank_SS.lib)))
+
+.PHONY: eco
+eco: build/rob_bank/eco$(ECO_LAST_ROUND)/rob_bank_SS.lib build/rob_top/eco$(ECO_LAST_ROUND)/rob_top_SS.lib
 
 
 ## count check on a bad input

@@ -103,22 +103,10 @@ build/rob_top/rob_top_scan.txt: build/rob_top/final.gds build/rob_bank/rob_bank_
 
 ## 1.25 GHz
 
-# The last round that the bank has made, unless HANDOFF_ROUND names one.
-# The top's round of the same number read that round's bank views.
-HANDOFF_ROUND ?= $(lastword $(sort $(patsubst build/rob_bank/eco%/final.gds,%,\
-  $(wildcard build/rob_bank/eco[1-9]/final.gds))))
-
-# A round's layout comes only from its own run (make eco-bank, eco-top)
-build/rob_bank/eco%/final.gds:
-	@echo "handoff: $@ is missing; run the bank's ECO round first (make eco-bank ECO_ROUND=$*)"; exit 1
-build/rob_top/eco%/final.gds:
-	@echo "handoff: $@ is missing; run the top's ECO round first (make eco-top ECO_ROUND=$*)"; exit 1
-
-ifeq ($(HANDOFF_ROUND),)
-handoff-bank-1250 handoff-top-1250:
-	@echo "$@: no ECO round has been made (no build/rob_bank/eco1/final.gds); run make eco-bank and make eco-top first"
-	@exit 1
-else
+# The revision's last round (flow/eco.mk), unless HANDOFF_ROUND names one.
+# The top's round of the same number read that round's bank views. make
+# builds the rounds up to it as stages (flow/eco.mk).
+HANDOFF_ROUND ?= $(ECO_LAST_ROUND)
 
 BANK_ROUND := build/rob_bank/eco$(HANDOFF_ROUND)
 TOP_ROUND := build/rob_top/eco$(HANDOFF_ROUND)
@@ -162,5 +150,3 @@ $(BANK_ROUND)/rob_bank_scan.txt: $(BANK_ROUND)/final.gds scripts/scan_chains.tcl
 
 $(TOP_ROUND)/rob_top_scan.txt: $(TOP_ROUND)/final.gds $(BANK_ROUND)/rob_bank_scan.txt scripts/scan_chains.tcl
 	$(call handoff_scan,$(TOP_ROUND)/final.def,$(BANK_ROUND)/rob_bank.lef,rob_bank=$(BANK_ROUND)/rob_bank_scan.txt)
-
-endif

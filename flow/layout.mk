@@ -2,8 +2,10 @@
 #
 # The stock flow runs from the synthesized netlists in build/LEVEL/synth.v,
 # in build/LEVEL/flow. OPENROAD_EXE names the router (tools' include). Each
-# stage saves its database, and a stage runs again only when the database
-# before it or its own settings are newer.
+# stage saves its database. A stage's stamp in build/LEVEL/stamps holds the
+# router's version and the hash of every input (the database before it, its
+# settings and scripts), and is rewritten only when that text changes: a
+# stage runs again on new content, never on a newer date alone.
 
 include tools/layout.mk
 
@@ -14,6 +16,13 @@ LAYOUT_CELL_LEFS := $(LAYOUT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(LAYOUT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 BANK_LEFS := $(LAYOUT_CELL_LEFS) $(LAYOUT_LEF)/fakeregfile_64x64.lef
 TOP_LEFS := $(LAYOUT_CELL_LEFS) build/rob_bank/rob_bank.lef
+
+# $(call layout_stamp,FILES): the stamp of the stage that reads FILES
+define layout_stamp
+@mkdir -p $(@D)
+@{ $(LAYOUT_VERSION); sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 layout_work = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
@@ -99,10 +108,27 @@ build/rob_top/placed.def: place-top
 
 BANK_SETTINGS := flow/rob_bank/config.mk tools/layout.mk constraints/rob_bank.sdc
 
+PLACE_SCRIPTS := $(wildcard flow/common/scan_*.tcl) flow/common/tapcell.tcl flow/common/place_repair.tcl \
+  $(PORT_BUFFER_SETTINGS_TCL)
+CTS_SCRIPTS := flow/common/cts_detach.tcl flow/common/cts_repair.tcl
+ROUTE_SCRIPTS := flow/common/route_eco.tcl $(ROUTED_REPAIR_TCL)
+VIEW_SCRIPTS := flow/common/views.tcl
+
+build/rob_bank/stamps/place: FORCE build/rob_bank/synth.v
+	$(call layout_stamp,build/rob_bank/synth.v $(BANK_SETTINGS) $(wildcard flow/rob_bank/*.tcl) $(PLACE_SCRIPTS))
+build/rob_bank/stamps/cts: FORCE $(BANK_RESULTS)/3_place.odb
+	$(call layout_stamp,$(BANK_RESULTS)/3_place.odb $(CTS_SCRIPTS))
+build/rob_bank/stamps/grt: FORCE $(BANK_RESULTS)/4_cts.odb
+	$(call layout_stamp,$(BANK_RESULTS)/4_cts.odb)
+build/rob_bank/stamps/route: FORCE $(BANK_RESULTS)/5_1_grt.odb
+	$(call layout_stamp,$(BANK_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS))
+build/rob_bank/stamps/final: FORCE $(BANK_RESULTS)/5_route.odb
+	$(call layout_stamp,$(BANK_RESULTS)/5_route.odb)
+build/rob_bank/stamps/views: FORCE build/rob_bank/final.gds
+	$(call layout_stamp,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(VIEW_SCRIPTS))
+
 place-bank: $(BANK_RESULTS)/3_place.odb
-$(BANK_RESULTS)/3_place.odb: build/rob_bank/synth.v $(BANK_SETTINGS) \
-    $(wildcard flow/rob_bank/*.tcl) $(wildcard flow/common/scan_*.tcl) flow/common/tapcell.tcl \
-    flow/common/place_repair.tcl
+$(BANK_RESULTS)/3_place.odb: build/rob_bank/stamps/place
 	$(call layout_flow,rob_bank,do-1_synth do-floorplan do-place)
 	$(call layout_def,rob_bank,2_floorplan,floorplan)
 	$(call layout_def,rob_bank,3_place,placed)
@@ -110,31 +136,31 @@ $(BANK_RESULTS)/3_place.odb: build/rob_bank/synth.v $(BANK_SETTINGS) \
 	$(call layout_timing,rob_bank)
 
 cts-bank: $(BANK_RESULTS)/4_cts.odb
-$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/common/cts_detach.tcl flow/common/cts_repair.tcl
+$(BANK_RESULTS)/4_cts.odb: build/rob_bank/stamps/cts
 	$(call layout_flow,rob_bank,do-cts)
 	$(call layout_report,rob_bank,4_cts)
 
 grt-bank: $(BANK_RESULTS)/5_1_grt.odb
-$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+$(BANK_RESULTS)/5_1_grt.odb: build/rob_bank/stamps/grt
 	$(call layout_flow,rob_bank,do-5_1_grt)
 	$(call layout_report,rob_bank,5_1_grt)
 
 route-bank: $(BANK_RESULTS)/5_route.odb
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb flow/common/route_eco.tcl $(ROUTED_REPAIR_TCL)
+$(BANK_RESULTS)/5_route.odb: build/rob_bank/stamps/route
 	$(call layout_route,rob_bank)
 	$(call layout_report,rob_bank,5_route)
 
 # Fill, the final database, DEF and netlist with its parasitics, and the GDS.
 # The register files have no layout of their own, so the merge leaves them empty.
 final-bank: build/rob_bank/final.gds
-build/rob_bank/final.gds: $(BANK_RESULTS)/5_route.odb
+build/rob_bank/final.gds: build/rob_bank/stamps/final
 	$(call layout_flow,rob_bank,do-finish do-gds)
 	cp $(BANK_RESULTS)/6_final.def build/rob_bank/final.def
 	cp $(BANK_RESULTS)/6_final.gds $@
 
 # Abstract and one timing view a corner, each in a session of its own
 views-bank: build/rob_bank/rob_bank_SS.lib
-build/rob_bank/rob_bank_SS.lib: build/rob_bank/final.gds flow/common/views.tcl
+build/rob_bank/rob_bank_SS.lib: build/rob_bank/stamps/views
 	$(call layout_view,rob_bank,FF,BC,)
 	$(call layout_view,rob_bank,TT,TC,)
 	$(call layout_view,rob_bank,SS,WC,VIEW_LEF=$(CURDIR)/build/rob_bank/rob_bank.lef)
@@ -144,11 +170,25 @@ build/rob_bank/rob_bank_SS.lib: build/rob_bank/final.gds flow/common/views.tcl
 
 TOP_SETTINGS := flow/rob_top/config.mk tools/layout.mk constraints/rob_top.sdc
 
+BANK_VIEW_FILES := $(foreach c,SS TT FF,build/rob_bank/rob_bank_$(c).lib) build/rob_bank/rob_bank.lef
+
+build/rob_top/stamps/place: FORCE build/rob_top/synth.v build/rob_bank/rob_bank_SS.lib
+	$(call layout_stamp,build/rob_top/synth.v $(TOP_SETTINGS) $(wildcard flow/rob_top/*.tcl) $(PLACE_SCRIPTS) \
+	  $(BANK_VIEW_FILES))
+build/rob_top/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb
+	$(call layout_stamp,$(TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS))
+build/rob_top/stamps/grt: FORCE $(TOP_RESULTS)/4_cts.odb
+	$(call layout_stamp,$(TOP_RESULTS)/4_cts.odb)
+build/rob_top/stamps/route: FORCE $(TOP_RESULTS)/5_1_grt.odb
+	$(call layout_stamp,$(TOP_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS))
+build/rob_top/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb build/rob_bank/final.gds
+	$(call layout_stamp,$(TOP_RESULTS)/5_route.odb build/rob_bank/final.gds)
+build/rob_top/stamps/views: FORCE build/rob_top/final.gds
+	$(call layout_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(VIEW_SCRIPTS) $(BANK_VIEW_FILES))
+
 # The top reads the bank's abstract and timing views of the routed bank
 place-top: $(TOP_RESULTS)/3_place.odb
-$(TOP_RESULTS)/3_place.odb: build/rob_top/synth.v $(TOP_SETTINGS) build/rob_bank/rob_bank_SS.lib \
-    $(wildcard flow/rob_top/*.tcl) $(wildcard flow/common/scan_*.tcl) flow/common/tapcell.tcl \
-    flow/common/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: build/rob_top/stamps/place
 	$(call layout_flow,rob_top,do-1_synth do-floorplan do-place)
 	$(call layout_def,rob_top,2_floorplan,floorplan)
 	$(call layout_def,rob_top,3_place,placed)
@@ -156,29 +196,29 @@ $(TOP_RESULTS)/3_place.odb: build/rob_top/synth.v $(TOP_SETTINGS) build/rob_bank
 	$(call layout_timing,rob_top)
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/cts_detach.tcl flow/common/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: build/rob_top/stamps/cts
 	$(call layout_flow,rob_top,do-cts)
 	$(call layout_report,rob_top,4_cts)
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: build/rob_top/stamps/grt
 	$(call layout_flow,rob_top,do-5_1_grt)
 	$(call layout_report,rob_top,5_1_grt)
 
 route-top: $(TOP_RESULTS)/5_route.odb
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/common/route_eco.tcl $(ROUTED_REPAIR_TCL)
+$(TOP_RESULTS)/5_route.odb: build/rob_top/stamps/route
 	$(call layout_route,rob_top)
 	$(call layout_report,rob_top,5_route)
 
 final-top: build/rob_top/final.gds
-build/rob_top/final.gds: $(TOP_RESULTS)/5_route.odb build/rob_bank/final.gds
+build/rob_top/final.gds: build/rob_top/stamps/final
 	$(call layout_flow,rob_top,do-finish do-gds)
 	cp $(TOP_RESULTS)/6_final.def build/rob_top/final.def
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # The top's views read the bank's view of the same corner
 views-top: build/rob_top/rob_top_SS.lib
-build/rob_top/rob_top_SS.lib: build/rob_top/final.gds flow/common/views.tcl
+build/rob_top/rob_top_SS.lib: build/rob_top/stamps/views
 	$(call layout_view,rob_top,FF,BC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_FF.lib)
 	$(call layout_view,rob_top,TT,TC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_TT.lib)
 	$(call layout_view,rob_top,SS,WC,ADDITIONAL_LIBS=$(CURDIR)/build/rob_bank/rob_bank_SS.lib \
