@@ -31,6 +31,19 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
 
+# CHECK_STAGE=ecoN takes the routed levels of ECO round N, with their
+# extracted parasitics, at the 1.25 GHz revision's clock
+ifneq ($(filter eco%,$(CHECK_STAGE)),)
+CHECK_DEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE)/final.def
+CHECK_DEF_rob_top ?= build/rob_top/$(CHECK_STAGE)/final.def
+CHECK_SPEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE)/rob_bank.spef
+CHECK_SPEF_rob_top ?= build/rob_top/$(CHECK_STAGE)/rob_top.spef
+CHECK_LEFS_rob_top := $(CHECK_CELL_LEFS) build/rob_bank/$(CHECK_STAGE)/rob_bank.lef
+CHECK_PARASITICS ?= extracted
+CHECK_CLOCKS ?= propagated
+export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
+endif
+
 CHECK_DEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE).def
 CHECK_DEF_rob_top ?= build/rob_top/$(CHECK_STAGE).def
 CHECK_NETLIST_rob_bank ?= $(CHECK_WORK)/rob_bank.v
@@ -115,11 +128,16 @@ xprop: $(CHECK_CELLS) $(CHECK_NETLIST_rob_bank) $(CHECK_NETLIST_rob_top)
 
 ## flat timing and clocks
 
+# Flat timing lists every setup endpoint under this margin (ps) in
+# OUTPUT_late.txt, the ECO rounds' setup margin
+FLAT_LATE_MARGIN ?= 10
+
 # $(call flat_run,SCRIPT,CORNER,MODE,CLOCKS,OUTPUT): OUTPUT.log and OUTPUT.rpt
 flat_run = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_LIBS="$(call check_libs,$(2))" FLAT_CLOCKS=$(4) \
   FLAT_TOP_NETLIST=$(CHECK_NETLIST_rob_top) FLAT_BANK_NETLIST=$(CHECK_NETLIST_rob_bank) \
   FLAT_TOP_SPEF=$(CHECK_SPEF_rob_top) FLAT_BANK_SPEF=$(CHECK_SPEF_rob_bank) FLAT_SDC=constraints/rob_top.sdc \
   FLAT_PARASITICS=$(CHECK_PARASITICS) FLAT_REPORT=$(5).rpt CLOCK_BANK_SKEW_PS=30 \
+  FLAT_LATE_LIST=$(5)_late.txt FLAT_LATE_MARGIN=$(FLAT_LATE_MARGIN) \
   $(CHECK_TIMER) $(1) > $(5).log 2>&1; \
   test $$? -eq 0 || status=1; grep -h '^[a-z_]*: ' $(5).log; grep -h '^Error' $(5).log
 

@@ -41,6 +41,21 @@ set setup_total [total_negative_slack -max]
 report [expr { $setup >= 0 }] [format "setup WNS %.1f ps, TNS %.1f ps" $setup $setup_total]
 report [expr { $hold >= 0 }] [format "hold WNS %.1f ps" $hold]
 
+# Every setup endpoint under FLAT_LATE_MARGIN ps, worst first, with its
+# slack: the list that an ECO round can take (ECO_ENDPOINTS in flow/eco.mk)
+if { [info exists ::env(FLAT_LATE_LIST)] } {
+  set handle [open $::env(FLAT_LATE_LIST) w]
+  puts $handle "# endpoints under $::env(FLAT_LATE_MARGIN) ps of setup slack in flat timing, $mode mode, $corner corner"
+  set late 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::env(FLAT_LATE_MARGIN) -sort_by_slack] {
+    puts $handle [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr late
+  }
+  close $handle
+  puts "flat_timing: $mode $corner $late setup endpoints under $::env(FLAT_LATE_MARGIN) ps"
+}
+
 set handle [open $::env(FLAT_REPORT) w]
 puts $handle "flat timing of rob_top, $mode mode, $corner corner, $::env(FLAT_PARASITICS) parasitics, $::env(FLAT_CLOCKS) clocks"
 close $handle

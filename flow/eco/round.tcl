@@ -176,6 +176,66 @@ proc late_cells {margin} {
 set suffixes $::env(ECO_VT_SUFFIXES)
 set fastest [lindex $suffixes end]
 set swaps 0
+
+# Named endpoints: ECO_ENDPOINTS may name a file of endpoints (a port or an
+# instance pin first on each line) that another timing of the level finds
+# late, such as flat timing across both levels, whose port budgets count
+# from a register nearer the mean of all registers than this level's own.
+# Every cell on the worst path to each goes straight to the fastest
+# threshold, within the SLVT limit. An endpoint that is not in this level
+# is counted and left.
+set named 0
+set named_missing 0
+set named_swaps 0
+if {[info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS) ne ""} {
+  set handle [open $::env(ECO_ENDPOINTS)]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    set name [lindex [string trim $line] 0]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    set end [get_ports -quiet $name]
+    if {$end eq ""} {
+      set end [get_pins -quiet $name]
+    }
+    if {$end eq ""} {
+      puts "eco: named endpoint $name is not in this level"
+      incr named_missing
+      continue
+    }
+    incr named
+    foreach path [find_timing_paths -path_delay max -to $end] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![logic_cell $inst] || [$inst isDoNotTouch]} {
+          continue
+        }
+        foreach from [lrange $suffixes 0 end-1] {
+          set master [threshold_master [$inst getMaster] $from $fastest]
+          if {$master eq "" || 100.0 * ($slvt + 1) / $cells >= $::env(ECO_SLVT_LIMIT)} {
+            continue
+          }
+          $inst swapMaster $master
+          incr slvt
+          incr named_swaps
+        }
+      }
+    }
+  }
+  figure named_endpoints_file $::env(ECO_ENDPOINTS)
+  puts [format "eco: %d named endpoints (%d not in this level), %d cells swapped, setup %.1f (%.1f)" \
+    $named $named_missing $named_swaps [worst_slack -max] [total_negative_slack -max]]
+}
+figure named_endpoints $named
+figure named_endpoints_missing $named_missing
+figure named_threshold_swaps $named_swaps
+incr swaps $named_swaps
 foreach from [lrange $suffixes 0 end-1] to [lrange $suffixes 1 end] {
   for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     set late [late_cells $::env(ECO_SETUP_MARGIN)]
