@@ -57,6 +57,8 @@ def verdict(level, revision, run, sources):
     report = json.load(open(run))
     lines = [title, "", "SIGNOFF %s" % report["verdict"],
              "run: %s (signoff %s, configuration %s)" % (run, report.get("version", "?"), report.get("name", "?"))]
+    lines.append("release bars: %s" % ("applied (a run with --release)" if report.get("release")
+                                        else "not applied (a run without --release)"))
     not_run = report.get("not_run") or []
     lines.append("checks not run: %s" % (", ".join(not_run) if not_run else "none"))
     missed = ["%s (%s)" % (name, check["status"]) for name, check in report["checks"].items()
