@@ -3,9 +3,9 @@
 include = "signoff/rob_bank.limits.toml"
 design = "designs/rob_bank.json"
 
-# The last ECO round; -D round=N judges another
+# The revision's last ECO round (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
 [vars]
-round = "1"
+round = "3"
 
 # The constraints give the core clock CORE_PERIOD_PS; every other figure in
 # them is the frozen revision's

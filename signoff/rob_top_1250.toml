@@ -4,9 +4,9 @@
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top.json"
 
-# The last ECO round of both levels; -D round=N judges another
+# The last ECO round of both levels (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
 [vars]
-round = "1"
+round = "3"
 
 # The constraints give the core clock CORE_PERIOD_PS; the port budgets in
 # them are shares of it
