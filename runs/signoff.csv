@@ -44,3 +44,20 @@ rob_top,setup_slack_ns,0.008261
 rob_top,synth_cells,65343
 rob_top,timed_endpoints,37110
 rob_top,wire_length_um,976243
+rob_top_1250,bench_cycles,3543
+rob_top_1250,bench_dispatch_per_kcycle,7948
+rob_top_1250,bench_free_per_kcycle,7940
+rob_top_1250,bench_resolve_to_free_cycles,8
+rob_top_1250,cell_area_um2,11558
+rob_top_1250,core_area_um2,83371.9
+rob_top_1250,die_area_um2,83656.1
+rob_top_1250,excepted_endpoints,88
+rob_top_1250,exceptions,10
+rob_top_1250,hold_slack_ns,0.008589
+rob_top_1250,max_delays_ns,0.8
+rob_top_1250,period_ns,0.8
+rob_top_1250,power_mw,234.83
+rob_top_1250,setup_slack_ns,0.004387
+rob_top_1250,synth_cells,65343
+rob_top_1250,timed_endpoints,37110
+rob_top_1250,wire_length_um,975498

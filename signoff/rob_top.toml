@@ -3,6 +3,11 @@
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top.json"
 
+# The constraint checks read the whole top in one timer session; beside
+# another sign-off run they passed the default time-out of 60 minutes, so
+# every tool's time-out is doubled
+patience = 6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rob_top.sdc"]

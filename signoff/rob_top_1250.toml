@@ -4,6 +4,11 @@
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top.json"
 
+# The constraint checks read the whole top in one timer session; beside
+# another sign-off run they passed the default time-out of 60 minutes, so
+# every tool's time-out is doubled
+patience = 6
+
 # The last ECO round of both levels (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
 [vars]
 round = "3"
