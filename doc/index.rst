@@ -205,4 +205,6 @@ Design review             the failing cases found in the plan and where each
                           is covered
 Integration notes         what chip integration needs to connect and sign off
                           the block
+Release 1.0               the revisions, their sign-off runs and hand-off
+                          sets, and what is listed as missed
 ========================  ====================================================

@@ -104,10 +104,14 @@ skew on a bank interface            -27.8 to +23.8 ps SS    clock report, captur
 top, sign-off latency and skew      338 ps, 18.6 ps         top whole sign-off run
 ==================================  ======================  ==================================
 
-The ECO rounds leave the clock tree as it is, which ``rob_top_1250`` and
-``rob_bank_1250`` hold in their frozen check, so the 1.25 GHz latencies
-differ only by the parasitics of the nets that a round routes again. No
-1.25 GHz round has been run yet.
+The ECO rounds leave the clock tree as it is: each round counts the tree's
+cells and nets before and after and stops on a change (none in the three
+rounds), and ``rob_top_1250``'s frozen check holds the tree against the
+freeze. No round rerouted a net at either level, and the bank's layout is
+unchanged, so the 1.25 GHz latencies are those above: the bank's 1.25 GHz
+run reads the same 177.0 ps mean register arrival and 15.5 ps of skew at SS,
+the top's 1.25 GHz run 337.7 ps of latency and 18.8 ps of skew (338 ps
+and 18.6 ps at 1.20 GHz).
 
 Resets
 ------
@@ -271,8 +275,10 @@ top static IR drop           0.88% VDD,  top whole sign-off run, 83941df
 ===========================  ==========  =====================================
 
 The drops of the two levels add to 2.13% at 1.20 GHz, within the
-specification's 3%. At 1.25 GHz ``rob_top_1250`` loads each bank with the
-power of the bank's own 1.25 GHz run; no 1.25 GHz run has been made yet.
+specification's 3%. At 1.25 GHz the bank's run (``rob_bank_1250`` on ECO
+round 3) reads 25.5 mW and 1.29%, and ``rob_top_1250`` loads each bank with
+those 25.5 mW: 0.91% on VDD and 0.89% on VSS at 234.8 mW in all, 2.20%
+with the bank's own, within the specification's 3%.
 
 Hand-off sets
 -------------
@@ -281,8 +287,9 @@ Hand-off sets
 ``build/handoff/REVISION/LEVEL`` (``1200`` or ``1250``). ``make
 handoff-bank handoff-top`` builds the 1.20 GHz sets from the frozen layout,
 and ``make handoff-bank-1250 handoff-top-1250`` the 1.25 GHz sets from the
-last ECO round of each level, or from round N with ``HANDOFF_ROUND=N``. The
-1.25 GHz targets stop with a message when that round has not been run.
+revision's last ECO round (round 3), or from round N with
+``HANDOFF_ROUND=N``. make runs the rounds up to it first, each a stage that
+reruns only when its inputs change.
 
 =====================  =======================================================
 File                   Contents
@@ -326,21 +333,33 @@ also says whether the set's GDS and DEF are the files that the run judged.
 Not checked
 -----------
 
-* Both levels of the 1.20 GHz revision are signed off (SIGNOFF PASS of both
-  whole runs on the layouts of commit 83941df, the top's with ``levels``
-  and ``record``).
-* No 1.25 GHz sign-off run has been made at either level, and no ECO round
-  has been recorded, so the 1.25 GHz hand-off sets cannot be built yet.
-  The freeze layouts timed flat at 800 ps read -23.0 ps of setup at SS.
-* The timing views are not compared with flat timing of the routed levels
-  at 1.25 GHz. Sign-off times the top with the bank's views as given and
-  does not judge them against the bank's layout, and the project's flat
-  timing has been run at 1.20 GHz only.
+* Both levels of the 1.20 GHz revision are signed off: SIGNOFF PASS of both
+  whole runs with the release bars, made at commit 4e4eeee on layouts byte
+  for byte those of the netlist freeze (commit 83941df), the top's with
+  ``levels`` and ``record``.
+* The 1.25 GHz revision is not signed off. No ECO round changed the bank,
+  and the sign-off command's ``frozen`` check refuses a layout that is byte
+  for byte its start ("the final layout itself"), so the bank's run ends
+  OPEN with that one item (a ``tool:`` row in signoff/pending), and the
+  top's ``levels`` check, which needs the bank's PASS, stays open with it.
+  The project's count of the bank's rounds (0 of 19,519 instances added,
+  moved, resized or swapped) stands in for the bank's frozen check.
+  ``rob_top_1250`` ends SIGNOFF OPEN with 29 checks passed and only
+  ``levels`` open (setup +4.4 ps at SS, hold +8.6 ps at FF at 800 ps).
+* Sign-off times the top with the bank's views as given and does not judge
+  them against the bank's layout. The project's flat timing of both levels
+  (every bank's own netlist and parasitics) is the cross-check: setup
+  +7.3 ps at SS and hold +3.3 ps at FF on the 1.20 GHz layouts, +4.4 ps and
+  +1.9 ps at 800 ps on ECO round 3. Flat timing counts the port budgets
+  from the register nearest the mean arrival of all registers, the banks'
+  included, which at SS is about 70 ps earlier than the top's own register
+  that sign-off and the mode files name as reference; the chip should time the ports
+  against the mode files' reference.
 * The mode files are written by the timer and not read back by sign-off,
   which reads ``LEVEL.sdc`` itself.
 * Crosstalk is not analysed, because the timer has no noise analysis.
   Current density is not judged, because ASAP7 states no current limits.
-* The drop in the chip's grid above the block, and the block's power at
-  1.25 GHz, are left to the chip's own analysis and to the 1.25 GHz runs.
+* The drop in the chip's grid above the block is left to the chip's own
+  analysis.
 * Scan is checked by shifting every chain in simulation and by tracing it
   in the routed layout. No test patterns or fault coverage have been made.

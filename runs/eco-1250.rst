@@ -3,19 +3,24 @@
 
 The 1.25 GHz revision starts from the routed, signed-off databases of the
 1.20 GHz netlist freeze (commit 83941df) and changes them only by scripted
-rounds (``make eco-bank eco-views-bank eco-top``, ``ECO_ROUND=N`` for the
-later ones): sizing, threshold swaps, buffering and cell moves, then
-incremental routing, fill and a new GDS. ``scripts/eco_count.tcl`` counts
-each round's changed instances against its start and fails a round that
-adds or moves more than 3% of the level's instances. Each round runs on four
-threads.
+rounds (``make eco`` builds them all; ``make eco-bank eco-views-bank eco-top
+ECO_ROUND=N`` runs one): sizing, threshold swaps, buffering and cell moves,
+then incremental routing, fill and a new GDS. ``scripts/eco_count.tcl``
+counts each round's changed instances against its start and fails a round
+that adds or moves more than 3% of the level's instances (``make
+eco-count-case`` shows it failing a round over the limit, in CI). Each
+round runs on four threads, and a round's stamp holds the hash of its start
+database, scripts and settings, so ``make`` reruns a round only when one of
+them changes. The revision has three rounds (``ECO_ROUNDS`` in
+flow/eco.mk), the most that the revision allows.
 
 Rounds
 ------
 
 Slack is the round's own figure at 800 ps, with the flow's extraction read
-for each corner (setup at SS, hold at FF); it is not a sign-off figure. The
-start of round 1 is the freeze layout itself.
+for each corner and the bank's timing views at the top (setup at SS, hold at
+FF); it is not a sign-off figure. The start of round 1 is the freeze layout
+itself.
 
 ========  =====  =====  =====  =====  =======  =======  ================  ==========  ======  ======
 Level     Round  Added  Moved  Sized  Vt swap  Share    Setup WNS / TNS   Hold WNS /  SLVT    Router
@@ -25,9 +30,11 @@ Level     Round  Added  Moved  Sized  Vt swap  Share    Setup WNS / TNS   Hold W
 rob_bank  start  n/a    n/a    n/a    n/a      n/a      +29.1 / 0         +9.2 / 0    0.45%   0
 rob_bank  1      0      0      0      0        0.00%    +29.1 / 0         +9.2 / 0    0.45%   0
 rob_bank  2      0      0      0      0        0.00%    +29.1 / 0         +9.2 / 0    0.45%   0
+rob_bank  3      0      0      0      0        0.00%    +29.1 / 0         +9.2 / 0    0.45%   0
 rob_top   start  n/a    n/a    n/a    n/a      n/a      -23.0 / -1,258    +9.9 / 0    12.26%  0
 rob_top   1      0      52     142    771      0.06%    +2.9 / 0          +9.9 / 0    12.58%  0
 rob_top   2      0      0      0      21       0.00%    +2.9 / 0          +9.9 / 0    12.58%  0
+rob_top   3      0      0      0      21       0.00%    +3.0 / 0          +9.9 / 0    12.60%  0
 ========  =====  =====  =====  =====  =======  =======  ================  ==========  ======  ======
 
 The counts are those of ``build/LEVEL/ecoN/count.txt``: the bank's 19,519
@@ -41,46 +48,102 @@ that a swap could mend: the worst endpoints left are the resolution port's
 decode registers (``u_resolve.kill_match_q``), whose inputs arrive at 65% of
 the period and whose logic already runs in SLVT.
 
+Round 3 answers flat timing. Timed flat across both levels at 800 ps
+(``make flat-timing CHECK_STAGE=eco2``: every bank's own netlist and
+parasitics), round 2 missed setup at SS by 6.8 ps (TNS -12.0 ps) on two
+load-store outputs, ``lsu_exc[46]`` and ``lsu_lsq[39]``, and held five more
+outputs under 10 ps, while sign-off gave the same ports +58.8 ps and more.
+The difference is the register that the port budgets count from: flat
+timing takes the one nearest the mean arrival of all registers, the banks'
+33,152 included, and sign-off the one nearest the mean of the top's own
+(``u_tags.ld_mask_q[15][5]``). The two readings of ``lsu_exc[46]`` differ
+by 73.6 ps; flat timing's reference, ``u_bank_6.wr_branch_mask_q[21]``
+behind the bank's write clock gate, is clocked 294.1 ps after the edge on
+its capture path at SS, where the top's own registers lie at 356.4 to
+372.6 ps (clock report of the freeze layouts). The
+seven outputs run from ``u_merge`` registers through chains of eight repair
+buffers to the pins on the south edge. Flat timing lists every endpoint
+under the rounds' 10 ps margin (``FLAT_LATE_LIST``); that list is committed
+as ``flow/eco/round3_endpoints.txt``, and round 3 takes each endpoint's
+worst path to SLVT (``ECO_ENDPOINTS_rob_top_3``): 21 cells, no move, no new
+wire. Flat timing on round 3 (``make flat-timing CHECK_STAGE=eco3``):
+
+=======  ======  ==============================  ==============
+Mode     Corner  Setup WNS / TNS, ps             Hold WNS, ps
+=======  ======  ==============================  ==============
+func     SS      +4.4 / 0                        +10.2
+func     FF      +107.6 / 0                      +1.9
+shift    SS      +392.8 / 0                      +10.2
+shift    FF      +598.2 / 0                      +1.9
+=======  ======  ==============================  ==============
+
+Its worst setup endpoint is ``lsu_exc[46]`` at +4.4 ps, the only one left
+under 10 ps. Round 2 read the same hold and +392.8 ps and +598.2 ps in
+shift, and -6.8 ps at func SS.
+
+Rebuilt from committed files
+----------------------------
+
+At commit 4e4eeee, ``make all eco`` rebuilt synthesis, both layouts, the
+views and all three rounds of both levels from their stamps. Every DEF,
+SPEF and netlist came out byte for byte as before (``sha256sum`` of the
+frozen layouts' databases and DEFs and of every round's DEF, SPEF and
+netlist); the GDS files differ only in the dates that the stream writer
+puts in their headers.
+
 Sign-off
 --------
 
-``signoff run signoff/rob_bank_1250.toml -D round=2`` and ``signoff run
-signoff/rob_top_1250.toml -D round=2`` were started on the round 2
-databases; their results are below.
+``signoff run signoff/rob_bank_1250.toml --record`` and ``signoff run
+signoff/rob_top_1250.toml --record`` judge round 3 (the configurations'
+default, ``-D round=N`` for another).
 
-The bank's run (with ``--record``) ended SIGNOFF OPEN: 28 checks passed,
-setup +36.1 ps at SS and hold +9.2 ps at FF at 800 ps, 25.5 mW at the
-workload. Its ``frozen`` check could not run, because both rounds left the
-bank untouched and the round's DEF is byte for byte the frozen start, which
-the check refuses as "the final layout itself"; the project's own count
-finds no instance added, moved, resized or swapped. The item is listed in
-signoff/pending with a ``tool:`` reason.
+The bank's run ended SIGNOFF OPEN: 28 checks passed, setup +36.1 ps at SS
+and hold +9.2 ps at FF at 800 ps, IR drop 1.29%, 25.5 mW at the workload,
+DRC clean. Its ``frozen`` check could not run: no round changed the bank,
+so the round's DEF is byte for byte the frozen start, which the check
+refuses as "the final layout itself". The project's own count finds no
+instance added, moved, resized or swapped (``build/rob_bank/eco3/count.txt``).
+The item is listed in signoff/pending with a ``tool:`` reason.
 
-The top's run (without ``--record``) on round 2 passed slack, hold,
-electrical, frozen (logic, pins, pin order, outline and clock tree kept),
-equivalence, IR and DRC. At 800 ps:
+The top's run on round 3 ended SIGNOFF OPEN: 29 checks passed and only
+``levels`` is open, because the bank's run is OPEN. Its ``frozen`` check
+found no change to the logic, pins, pin order, outline or clock tree since
+the freeze, and counts 52 cells moved and 949 resized against the frozen
+start over the three rounds (threshold swaps included). At 800 ps:
 
 ========  ======  ========  =======
 Mode      Corner  Setup ps  Hold ps
 ========  ======  ========  =======
-func      SS      +4.5      +22.3
-func      TT      +76.8     +15.1
-func      FF      +108.5    +8.6
-shift     SS      +401.6    +22.3
-shift     TT      +533.3    +15.1
+func      SS      +4.4      +22.2
+func      TT      +76.7     +14.0
+func      FF      +107.7    +8.6
+shift     SS      +401.6    +22.2
+shift     TT      +533.3    +14.0
 shift     FF      +603.7    +8.6
 ========  ======  ========  =======
 
 The static drop is 0.91% on VDD and 0.89% on VSS with each bank at its own
-1.25 GHz power (25.5 mW), and the bank's own is 1.29%, 2.20% in all. The
-top's ``levels`` check needs the bank's run to pass, which it does not only
-because of the bank's ``frozen`` row, and its ``record`` needs a run with
-``--record``; both are listed in signoff/pending. The run ended
+1.25 GHz power (25.5 mW), 234.8 mW in all; with the bank's own 1.29% it is
+2.20%. Clock latency 337.7 ps and skew 18.8 ps, DRC clean on the windows
+judged, router violations 0. The run ended
 
 .. code-block:: text
 
-   SIGNOFF FAIL rob_top_1250 (not signed off): 29 passed; failed: record; open: levels; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN rob_top_1250 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
 
-``record`` fails because runs/signoff.csv has no row for ``rob_top_1250``
-yet, which a run with ``--record`` writes. Next: that run, and the bank's
-``frozen`` row settled, before release 1.0.
+and wrote its 17 figures to runs/signoff.csv (``--record``).
+
+An earlier run of the same configuration on the same layout, beside a
+second top run, ended SIGNOFF FAIL: its constraint checks (``sdc``,
+``clocks``, ``constrained``, ``exceptions``) had not finished in the
+default 60 minutes, and ``record`` failed on a pending row that had been
+left from round 2; it read the same slack and power. The top
+configurations now set ``patience = 6``. Two top runs started beside
+others were stopped when the machine ran out of memory (a top run takes
+about 24 GB) and were run again.
+
+With the release bars (``--release``, each in a folder of its own) the
+bank's run ended SIGNOFF FAIL, 29 checks passed and ``frozen`` failed, as
+an open item fails there. The top's release run was started last and
+stopped unfinished at the session's six-hour mark.

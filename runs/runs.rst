@@ -39,6 +39,16 @@ eco1 (4)              b7fcfd3   rob_top   ECO round       +2.9     0.0       +9.
 eco2 (4)              b7fcfd3   rob_top   ECO round       +2.9     0.0       +9.9   n/a       0      n/r
 signoff-1250          b7fcfd3   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
 signoff-1250          9d9570e   rob_top   whole sign-off  +4.5     0.0       +8.6   n/a       0      n/r
+flat-800-eco2 (3)     4e4eeee   both      flat STA        -6.8     -12.0     +1.9   n/a       n/a    n/a
+eco3 (4)              2963e05   rob_top   ECO round       +3.0     0.0       +9.9   n/a       0      n/r
+flat-800-eco3 (3)     4e4eeee   both      flat STA        +4.4     0.0       +1.9   n/a       n/a    n/a
+ci                    4e4eeee   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+release               4e4eeee   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
+signoff-1250          4e4eeee   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
+release-1250          4e4eeee   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
+release               4e4eeee   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
+signoff-1250 (5)      4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+signoff-1250          4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -50,11 +60,24 @@ from fan-out; not a layout figure.
 the settings that runs/closure.rst names; the ``freeze`` row is the layout
 that was signed off.
 
-(3) The freeze layouts timed at 800 ps (``CORE_PERIOD_PS=800``), not a
-sign-off.
+(3) Timed at 800 ps (``CORE_PERIOD_PS=800``), not a sign-off: the freeze
+layouts, or the ECO round named (``make flat-timing CHECK_STAGE=ecoN``).
+Every bank's own netlist and parasitics; port budgets count from the
+register nearest the mean arrival of all registers, the banks' included.
 
 (4) At 800 ps, the round's own timing (runs/eco-1250.rst); the bank's rounds
-changed nothing and stayed at +29.1 ps. n/r: not run at that stage. n/a: does not
+changed nothing and stayed at +29.1 ps. Every round was made again at
+4e4eeee from its stamp, byte for byte the same.
+
+(5) Ended SIGNOFF FAIL: its constraint checks timed out at 60 minutes
+beside another top run (runs/eco-1250.rst); the next row is the same
+configuration run again with ``patience = 6``.
+
+The ``ci`` row of 4e4eeee is a clean clone's ``.ci/run`` (42 minutes beside
+sign-off runs): every check passed, and the routed databases of both levels
+equal the build's byte for byte. ``release`` rows ran with ``--release``;
+``release-1250`` ended SIGNOFF FAIL for the bank's ``frozen`` item alone (a
+``tool:`` row in signoff/pending). n/r: not run at that stage. n/a: does not
 apply.
 
 Records
@@ -67,3 +90,7 @@ Records
 * ``first-full-pass.rst``: clock trees, routing and the first whole sign-off runs
 * ``closure.rst``: the top's closure at 1.20 GHz, the RTL changes after the
   freeze and the netlist freeze
+* ``eco-1250.rst``: the three timing ECO rounds of the 1.25 GHz revision,
+  flat timing of its rounds and its sign-off runs
+* ``signoff.csv``: the figures that the sign-off command records with
+  ``--record`` and compares in CI and releases (written by that command)

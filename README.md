@@ -9,42 +9,53 @@ by a timing ECO.
 
 ![rob_top routed](doc/images/rob_top_routed.png)
 
-Both levels are signed off at 1.20 GHz: on the layouts built from commit
-83941df, the netlist freeze, `signoff run signoff/rob_bank.toml` and then
-`signoff run signoff/rob_top.toml --record` both ended SIGNOFF PASS.
-The 1.25 GHz revision is not signed off. Two ECO rounds have run on both
-levels ([runs/eco-1250.rst](runs/eco-1250.rst)); the bank meets 800 ps
-without change, and the top's first round took it from -23.0 ps to +2.9 ps
-by the flow's own timing, changing 965 of its 89,089 instances (0.06%
-added or moved). At sign-off on round 2 the top meets 800 ps with +4.5 ps of
-setup at SS and +8.6 ps of hold at FF, and the bank with +36.1 ps; the
-items still open are in [signoff/pending](signoff/pending). The top's
-1.25 GHz run passed 29 checks and failed only `record`, for want of a run
-with `--record`.
+**Release 1.0** is the commit tagged `v1.0`
+([doc/release-1.0.rst](doc/release-1.0.rst)). Its figures come from the
+sign-off runs made at commit 4e4eeee on layouts that `make all eco` rebuilt
+there from committed files, byte for byte the layouts of the netlist freeze
+(commit 83941df) and of the three ECO rounds; the later commits change
+documents, run records, signoff/pending and the top configurations'
+time-out factor (`patience = 6`, set before the top's 1.25 GHz run).
+
+- 1.20 GHz: signed off. `signoff run signoff/rob_bank.toml --release` and
+  `signoff run signoff/rob_top.toml --release` both ended SIGNOFF PASS (29
+  and 30 checks, the top's `levels` and `record` among them): setup
+  +69.4 ps and +8.3 ps at SS, hold +9.2 ps and +8.6 ps at FF.
+- 1.25 GHz: three ECO rounds ([runs/eco-1250.rst](runs/eco-1250.rst)) took
+  the top from -23.0 ps to meeting 800 ps with 965 threshold swaps,
+  resizes and moves in round 1 and 21 threshold swaps in each of rounds 2
+  and 3 (at most 0.06% of its 89,089 instances added or moved); the bank
+  meets 800 ps unchanged. Not signed off: `rob_bank_1250` ends SIGNOFF OPEN
+  (28 passed) on its `frozen` check alone, which refuses a layout that no
+  round changed (a `tool:` row), and `rob_top_1250` ends SIGNOFF OPEN (29
+  passed, setup +4.4 ps at SS, hold +8.6 ps at FF) with only `levels` open,
+  which needs the bank's PASS. The open items are in
+  [signoff/pending](signoff/pending).
 
 ## Targets
 
-Figures come from the whole sign-off runs of 2026-12-21 on the layouts built
-from commit 83941df (bank run of 02:23, top run of 02:49 with `--record`),
-from the project's checks on the same layouts, and from the benches and
-mutant run on its RTL, unless the row says otherwise. Slack is at SS, 0.63 V,
+Figures come from the whole sign-off runs of 2026-12-21 made at commit
+4e4eeee (1.20 GHz: `rob_bank` and `rob_top` with `--release`; 1.25 GHz:
+`rob_bank_1250` and `rob_top_1250` on ECO round 3 with `--record`), from
+the project's checks on the same layouts, and from the benches and mutant
+run on the RTL, unless the row says otherwise. Slack is at SS, 0.63 V,
 100 C with 5% OCV and 25 ps of setup uncertainty; hold is at FF with 8 ps.
 [runs/runs.rst](runs/runs.rst) tables every run and
 [runs/closure.rst](runs/closure.rst) records how the top was closed.
 
 | Target | Specification | 1.20 GHz | 1.25 GHz | Run |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | bank +36.1 ps; top +4.5 ps (sign-off runs of round 2, not signed off) | whole runs; `rob_bank_1250`, `rob_top_1250` on round 2 |
+| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | bank +36.1 ps; top +4.4 ps (round 3; not signed off, see Status) | whole runs |
 | Hold | no violation, FF | bank +9.2 ps; top +8.6 ps | bank +9.2 ps; top +8.6 ps | whole runs |
-| Flat timing of both levels | setup at SS, hold at FF | +7.3 ps, +3.3 ps | see core clock | `make flat-timing CHECK_STAGE=final` |
+| Flat timing of both levels | setup at SS, hold at FF | +7.3 ps, +3.3 ps | +4.4 ps, +1.9 ps (round 3; -6.8 ps on round 2) | `make flat-timing CHECK_STAGE=final`, `CHECK_STAGE=eco3` |
 | Dispatch rate | at least 7,900 per 1,000 cycles | 7,948 | same RTL | bench `workload` |
 | Free rate | at least 7,900 per 1,000 cycles | 7,940 | same RTL | bench `workload` |
 | Resolution to free | at most 9 cycles | 8 (workload), 9 (operation accepted with its resolution) | same RTL | bench `workload`, `latency` |
-| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | bank 0.45%, top 12.58% (round 2) | `make check-targets CHECK_STAGE=final` |
+| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | bank 0.45%, top 12.60% (round 3) | `make check-targets CHECK_STAGE=final`, the round's count |
 | Partition utilization, outline | 56%, rectangular 1.5:1 | 56.2% at 1.497:1 at the floorplan; 60.8% routed | frozen | check-targets, bank sign-off |
 | Outline | frozen at RTL freeze | bank die 5,767.8 um2, top die 83,656.1 um2 (goals met) | frozen | whole runs |
 | Channels between partitions | at most 12 um | 11.964 um | frozen | check-targets |
-| Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | not run | whole runs |
+| Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | the same, 0 (no net routed again) | whole runs |
 | Static IR drop | 3% in all, 1.5% a level | bank 1.25%; top 0.88% (VDD), 0.86% (VSS); 2.13% in all | bank 1.29%; top 0.91% (VDD), 0.89% (VSS); 2.20% in all | whole runs |
 | Bank select-and-update | one cycle | one-cycle loop; bank meets timing | same RTL | bank sign-off |
 | Mutants, coverage | bars of the sign-off command | bank 30 of 30, top 29 of 30; 100% lines and branches | same RTL | whole runs |
@@ -70,26 +81,39 @@ Closed:
 - synthesis, floorplan, scan, clock tree, routing, fill and GDS of both
   levels, the views and the hand-off sets (`make handoff`);
 - SIGNOFF PASS of both levels at 1.20 GHz, in func and shift at SS, TT and
-  FF, with the top's `levels` and `record` checks;
+  FF, with the release bars (`--release`) and the top's `levels` and
+  `record` checks;
+- the 1.25 GHz timing ECO: three scripted rounds on both levels
+  ([runs/eco-1250.rst](runs/eco-1250.rst), `make eco`), each under the
+  3% count of changed instances, the top meeting 800 ps in every sign-off
+  check that could judge it, and flat timing across both levels passing at
+  800 ps on round 3;
 - equivalence of both routed netlists to the RTL, in CI and at sign-off;
+- the hand-off sets of both revisions and levels (`make handoff`; DEF
+  checksums in [doc/release-1.0.rst](doc/release-1.0.rst)) and the
+  integrator's notes ([doc/integration.rst](doc/integration.rst));
 - the project's own checks on the routed levels: outline and utilization,
   channels, SLVT share, routing layers, scan shift through all 31 chains
   (41,448 flops), the four-state run, flat timing across the levels and the
   clock report (`make checks CHECK_STAGE=final`).
 
-Open:
+Open (listed in [signoff/pending](signoff/pending) where the sign-off
+command judges them):
 
-- the 1.25 GHz revision and release 1.0: the rounds
-  (`make eco-bank eco-views-bank eco-top`, `ECO_ROUND=N`), their count of
-  changed instances against 3%, the configurations
-  `signoff/rob_bank_1250.toml` and `signoff/rob_top_1250.toml` and the
-  1.25 GHz hand-off targets exist, and two rounds are recorded in
-  [runs/eco-1250.rst](runs/eco-1250.rst); neither level is signed off at
-  1.25 GHz (see [signoff/pending](signoff/pending)), and no release is made;
+- the 1.25 GHz sign-off: `rob_bank_1250` ends SIGNOFF OPEN on its `frozen`
+  check alone, which cannot judge a layout that no round changed (a
+  `tool:` row; the project's count, 0 of 19,519 instances changed, stands
+  in), and with `--release` it fails on that item; `rob_top_1250`'s
+  `levels` check is open with it, so its release bars cannot pass
+  either: the bank's release run failed on that item alone, and the top's
+  release run was stopped unfinished at the session's end;
 - the top's candidate-reset mutant survives; its bank half is proved and
   its merge half is undecided (runs/mutants.rst);
 - the merge's rank stage was not restructured in the freeze (its proof did
-  not end in time); two of the five worst paths at 800 ps are in it.
+  not end in time); two of the five worst paths at 800 ps of the freeze
+  layout are in it;
+- the top is about twice its planned size (65,343 synthesized cells against
+  30,000); no scan test patterns or fault coverage were made.
 
 ## Netlist freeze
 
@@ -117,11 +141,17 @@ and CI targets (`scripts/check_floorplan.tcl`, `scripts/check_layout.tcl`),
 and proves both routed netlists equal to the RTL. `.ci/run` installs what it
 needs and calls it.
 
-Other targets: `make synth`, `make handoff` (the hand-off sets of both
-revisions and levels), `make pictures`, `make checks`, `make eco-bank
-eco-top` (a 1.25 GHz ECO round), `make -C model` (the protocol models; needs
-Debian's `rumur`), and `make signoff` (every level, then the sign-off
-command, bank first).
+Other targets: `make synth`, `make eco` (the three 1.25 GHz ECO rounds of
+both levels and the views of the last; `make eco-bank eco-top ECO_ROUND=N`
+runs one), `make handoff` (the hand-off sets of both revisions and levels),
+`make pictures`, `make checks` (`CHECK_STAGE=final` or `ecoN`), `make -C
+model` (the protocol models; needs Debian's `rumur`), `make signoff` (both
+levels, both revisions, then the four sign-off runs, each bank before its
+top) and `make release` (the same four runs with the release bars). Every
+layout stage and ECO round reruns only when the hash of its inputs
+changes. `make signoff` runs the commands by which this release's runs
+were made (`make all eco`, then each run); it was not run end to end as one
+command, which takes about four hours, most of it in the two top runs.
 
 The project needs:
 
