@@ -47,7 +47,7 @@ rob_bank_1250   ``signoff run                           SIGNOFF OPEN, 28 passed,
 rob_bank_1250   the same with ``--release``             SIGNOFF FAIL, 29 passed, failed: frozen   +36.1 ps  +9.2 ps  1.29%, 25.5 mW
 rob_top_1250    ``signoff run                           SIGNOFF OPEN, 29 passed, open: levels     +4.4 ps   +8.6 ps  0.91% VDD, 0.89% VSS;
                 signoff/rob_top_1250.toml --record``                                                                 234.8 mW
-rob_top_1250    the same with ``--release``             stopped unfinished (below)
+rob_top_1250    the same with ``--release``             not made (below)
 ==============  ======================================  ========================================  ========  =======  =====================
 
 The 1.20 GHz revision is signed off and passes the release bars at both
@@ -56,8 +56,9 @@ on the ``frozen`` item that the sign-off command cannot judge (below), and
 the top's ``levels`` check is open with it. With the release bars an open
 item fails, so neither 1.25 GHz configuration can pass them while the
 bank's ``frozen`` item stays open: the bank's release run failed on it
-alone. The top's release run was started last and stopped unfinished at
-the session's six-hour mark; it has no verdict.
+alone. The top's release run was not made: started last, it was stopped
+within its first minutes, since a top run takes about an hour and that did
+not fit before the session's end; it has no verdict.
 
 Excerpts of the runs' last lines:
 

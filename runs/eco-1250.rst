@@ -145,5 +145,6 @@ about 24 GB) and were run again.
 
 With the release bars (``--release``, each in a folder of its own) the
 bank's run ended SIGNOFF FAIL, 29 checks passed and ``frozen`` failed, as
-an open item fails there. The top's release run was started last and
-stopped unfinished at the session's six-hour mark.
+an open item fails there. The top's release run was not made: started
+last, it was stopped within its first minutes, since a top run takes about
+an hour and that did not fit before the session's end.

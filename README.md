@@ -106,7 +106,8 @@ command judges them):
   in), and with `--release` it fails on that item; `rob_top_1250`'s
   `levels` check is open with it, so its release bars cannot pass
   either: the bank's release run failed on that item alone, and the top's
-  release run was stopped unfinished at the session's end;
+  release run was not made (a top run takes about an hour, which did not
+  fit before the session's end);
 - the top's candidate-reset mutant survives; its bank half is proved and
   its merge half is undecided (runs/mutants.rst);
 - the merge's rank stage was not restructured in the freeze (its proof did
