@@ -16,7 +16,7 @@ REGFILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: all synth synth-bank synth-top synth-depth layout early early-bank early-top \
-        check check-bank check-top signoff release ci versions FORCE
+        check check-bank check-top signoff release ci versions FORCE formal
 
 all: synth layout
 
@@ -130,3 +130,12 @@ ci: check synth early $(CI_GOALS)
 
 versions:
 	@$(TOOL_VERSIONS)
+
+
+## proofs (not part of all or ci): the two halves of the top's candidate-reset
+## mutant (runs/mutants.rst)
+
+formal:
+	@mkdir -p build/formal
+	sby -f tb/formal/candidate_reset.sby -d build/formal/candidate_reset
+	tb/formal/run_merge_proof.sh build/formal/merge_candidate_data 8

@@ -116,8 +116,87 @@ mutant at the top's ports, so it stays a survivor. Two proofs were tried:
   bank 5's invalid candidates: a two-copy miter of the merge did not finish,
   neither with PDR in 15 minutes nor with ABC's ``dprove`` in 10. Plain
   k-induction cannot close it, because a difference in the credit count can
-  stay hidden for any number of cycles. This half is unproven, so the
-  equivalence at the top is unproven too.
+  stay hidden for any number of cycles.
+
+The merge half was taken up again on 2026-12-21 with a stronger miter,
+``tb/formal/merge_candidate_data_miter.sv`` with
+``tb/formal/merge_candidate_data.sby``: two copies of the merge see the same
+valid bits, credits, dispatch counts and limits, and the same data for every
+valid candidate of all sixteen positions, not only bank 5's; the data of
+invalid candidates is free in each copy. The property is that the takes,
+frees, load-store returns and live quarters of both copies are equal. The
+miter states an invariant for the induction: every register equal in both
+copies except data that no valid bit covers (arrival, rank and held data and
+bases, pair relations where both positions are valid, the credit count among
+the registers that must be equal), and seven lemmas on the logic between
+the registers (older valid arrivals, held counts, slot selects, the data
+that each slot selects, and the slots' data).
+Results, each task run with ``sby -f tb/formal/merge_candidate_data.sby -d
+DIR TASK`` on the frozen RTL, at most ten at once. The first five rows ran
+on the miter's first form (the register parts of the invariant as
+separate assertions, without the lemmas) and were stopped; the part tasks and ``enable_bad`` ran
+on the committed miter with ``tb/formal/run_merge_proof.sh`` (88 parts and
+the bad input in 10 minutes at ten at once), which ``make formal`` calls
+after the bank half:
+
+=====================================  ==========================  =====================================
+Tasks                                  Model of the clock gates    Result
+=====================================  ==========================  =====================================
+``prove`` (k-induction, whole          the kit cell's latch and    undecided: the base case passed to
+invariant, depth 8)                    gate, two steps a cycle     depth 8 in 16 minutes; induction of
+                                                                   length 2 had not ended after 60
+                                                                   minutes; stopped
+``pdr``                                the same                    undecided after 77 minutes (frame
+                                                                   13 of its last pass); stopped
+``bad`` (bad input, must fail)         the same                    undecided: no failure up to step 8
+                                                                   in 73 minutes; stopped
+``enable_prove`` (whole invariant)     each gate as the enable of  undecided: the base case passed to
+                                       its registers, one step a   depth 6 in 2 minutes; induction of
+                                       cycle                       length 1 had not ended after 37
+                                                                   minutes; stopped
+``enable_pdr``                         the same                    undecided after 23 minutes (frame
+                                                                   9); stopped
+``enable_partN``, one part of the      the same                    all 88 passed, by k-induction (see
+invariant each (88 tasks)                                          below), each in 30 to 60 s
+``enable_bad`` (bad input, must fail)  the same                    failed as it must, at step 4
+=====================================  ==========================  =====================================
+
+The part tasks check one part of the invariant each, assume the whole
+invariant one cycle earlier and the parts listed before it in the same
+cycle. That is sound: in a first failing cycle, the first part to fail
+would fail in its own task, since every part held in the cycles before and
+the parts before it held in that cycle. Two lemmas were still solving
+after 10 to 15 minutes as a whole: valid arrivals older than each valid
+previous arrival (lemma 17), and the slots' data (lemma 22), even for one
+slot and with the selects and the positions' data cut free. Lemma 17 is
+checked for each position, lemma 21 (the data of each position that a slot
+selects) for each slot, and lemma 22 for each bit over all eight slots;
+each of those tasks passes in under a minute. The bits of a vector proved
+one by one under the same assumptions prove the vector. The bad input
+brings other data on one valid position (position 10), and ``enable_bad``
+finds the difference; the runner itself was seen to fail when one part
+task got the bad input (``SBY_FILE`` with ``BAD_INPUT`` on part 9).
+
+The enable model (``tb/formal/icg_as_enable.py`` on the flattened design,
+with ``tb/formal/clock_gate_blackbox.v``) turns every register behind a
+clock gate into a register with an enable of the gate's enable or scan
+enable, on the ungated clock. The gate latches that value while the clock
+is low, so the register loads at a rising edge exactly when it is 1 just
+before the edge, as the enable of a one-clock model samples it; the script
+stops on anything else that reads a gated clock. The proof is of the RTL
+under that model of the gate cell, which is how the sign-off command's
+equivalence checks treat clock gates too; with the cell's own latch model
+it stayed undecided.
+
+So the merge half is proved under the enable model, and the bank half with
+the cell's latch model. Together they show that mutant 2 cannot be seen at
+the top: the bank half gives the merge the same valid bits and the same
+valid data whatever the mutant keeps, the merge half then gives the banks
+the same takes, and both halves are from registers to registers, so the
+two arguments combine cycle by cycle. No test can kill the mutant; it stays
+a survivor of the mutant run (29 of 30), with these proofs as its record.
+The combination of the two halves is an argument, not a proof run on the
+whole top.
 
 Results of ``signoff run signoff/rob_top.toml -j 4 --only mutants,coverage``
 with the corner run added, first on the RTL of commit 45ef556 (mutants 612
