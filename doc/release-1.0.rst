@@ -5,8 +5,12 @@ Release 1.0 of gumweed-rob is the commit tagged ``v1.0``. It ships the block
 in two revisions with the same function, floorplan, pins, macros and clock
 tree. Every figure below comes from the sign-off runs named here, made at
 commit 4e4eeee on layouts that ``make all eco`` rebuilt from committed files
-at that commit; the later commits of the release change documents, run
-records, signoff/pending and the top configurations' time-out factor
+at that commit, except the two runs of 2026-12-21 made at commit 18b4574
+(the bank's 1.25 GHz run again and the top's 1.25 GHz release run), on
+layouts that ``make all eco`` rebuilt from an empty build folder on a new
+machine, with the same DEF checksums. The later commits of the release
+change documents, run records, signoff/pending, a proof of the merge
+(runs/mutants.rst) and the top configurations' time-out factor
 (``patience = 6``, set before the top's 1.25 GHz run).
 
 Revisions
@@ -47,7 +51,11 @@ rob_bank_1250   ``signoff run                           SIGNOFF OPEN, 28 passed,
 rob_bank_1250   the same with ``--release``             SIGNOFF FAIL, 29 passed, failed: frozen   +36.1 ps  +9.2 ps  1.29%, 25.5 mW
 rob_top_1250    ``signoff run                           SIGNOFF OPEN, 29 passed, open: levels     +4.4 ps   +8.6 ps  0.91% VDD, 0.89% VSS;
                 signoff/rob_top_1250.toml --record``                                                                 234.8 mW
-rob_top_1250    the same with ``--release``             not made (below)
+rob_bank_1250   ``signoff run                           SIGNOFF OPEN, 29 passed, open: frozen     +36.1 ps  +9.2 ps  1.29%, 25.5 mW
+                signoff/rob_bank_1250.toml``
+                (18b4574)
+rob_top_1250    the same with ``--release``             SIGNOFF FAIL, 30 passed, failed: levels   +4.4 ps   +8.6 ps  0.91% VDD; 234.8 mW
+                (18b4574)
 ==============  ======================================  ========================================  ========  =======  =====================
 
 The 1.20 GHz revision is signed off and passes the release bars at both
@@ -56,9 +64,11 @@ on the ``frozen`` item that the sign-off command cannot judge (below), and
 the top's ``levels`` check is open with it. With the release bars an open
 item fails, so neither 1.25 GHz configuration can pass them while the
 bank's ``frozen`` item stays open: the bank's release run failed on it
-alone. The top's release run was not made: started last, it was stopped
-within its first minutes, since a top run takes about an hour and that did
-not fit before the session's end; it has no verdict.
+alone, and the top's release run (58 minutes, beside single-threaded
+proofs) failed on ``levels`` alone, which reads the
+bank's run of the same commit; its other 30 checks passed, ``frozen``,
+``record`` and ``goals`` among them. The ``record`` check passed in the
+runs without ``--record``, so the bank's plain run counts 29 checks.
 
 Excerpts of the runs' last lines:
 
@@ -69,6 +79,15 @@ Excerpts of the runs' last lines:
    SIGNOFF OPEN rob_bank_1250 (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL rob_bank_1250 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF OPEN rob_top_1250 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN rob_bank_1250 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL rob_top_1250 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+The top's release run names the item that failed:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rob_bank: build/signoff/rob_bank_1250/report.json says OPEN [open: the bank's 1.25 GHz run on the same GDS ends SIGNOFF OPEN, not PASS, only because of its frozen row above (run of rob_top_1250 on round 3, commit 4e4eeee)]
 
 Hand-off sets
 -------------
@@ -108,9 +127,12 @@ Listed misses
 * ``rob_top_1250:levels``: the top's ``levels`` check needs the bank's
   1.25 GHz run to pass, which it does not only because of the row above.
 * The top's mutant run leaves one survivor of 30 (``u_bank_5.rst_n_q``
-  stuck at 1 in the candidate's reset; runs/mutants.rst): the bank half of
-  its proof is done and the merge half undecided. The mutants check passes
-  its bar.
+  stuck at 1 in the candidate's reset; runs/mutants.rst). The mutants check
+  passes its bar. The survivor cannot be seen at the top's ports: the bank
+  half of that is proved with the gate cell's latch model, the merge half
+  (88 parts, ``make formal``) with each clock gate modelled as the enable of
+  its registers, and the two halves combine by an argument, not by one
+  proof of the whole top.
 * The merge's rank stage was not restructured before the netlist freeze
   (its proof ended too late, runs/closure.rst); two of the five worst paths
   of the freeze layout at 800 ps were in it, and the ECO rounds met 800 ps

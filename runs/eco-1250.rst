@@ -145,6 +145,48 @@ about 24 GB) and were run again.
 
 With the release bars (``--release``, each in a folder of its own) the
 bank's run ended SIGNOFF FAIL, 29 checks passed and ``frozen`` failed, as
-an open item fails there. The top's release run was not made: started
-last, it was stopped within its first minutes, since a top run takes about
-an hour and that did not fit before the session's end.
+an open item fails there. The top's release run, started last at
+4e4eeee, was stopped within its first minutes, since it did not fit before
+the session's end.
+
+Runs of 2026-12-21
+------------------
+
+On a new machine, ``make all eco`` rebuilt synthesis, both layouts, the
+views and all three rounds of both levels from an empty build folder in 35
+minutes at commit 18b4574. The frozen DEFs and every round-3 DEF have the
+checksums of the hand-off sets (doc/release-1.0.rst). Then, one after the
+other:
+
+* ``signoff run signoff/rob_bank_1250.toml``: SIGNOFF OPEN, 29 checks
+  passed (``record`` among them, which the ``--record`` run leaves out),
+  ``frozen`` open; setup +36.1 ps at SS, hold +9.2 ps at FF, IR drop
+  1.29%, 25.5 mW, as before;
+* ``signoff run signoff/rob_top_1250.toml --release --out ...``: SIGNOFF
+  FAIL in 58 minutes, 30 checks passed and ``levels`` failed, because the
+  bank's report of the run above says OPEN. Setup +4.4 ps at SS, hold
+  +8.6 ps at FF, IR drop 0.91%, 234.8 mW; ``frozen`` passed (5 of 5),
+  ``record`` passed (19 of 19), ``goals`` passed (6 of 6) and the
+  constraint checks ended in time (``sdc``, ``clocks``, ``constrained`` and
+  ``exceptions`` after 3,482 s).
+
+.. code-block:: text
+
+   SIGNOFF OPEN rob_bank_1250 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL rob_top_1250 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+The ``frozen`` row was tried again with the bank at signoff 1.6d, each with
+``--only frozen`` in a folder of its own: round 3's DEF against the frozen
+DEF is refused as "the final layout itself", the routed database cannot be
+the start (``incompatible database schema revision 0.139 > 0.129``), and the
+routed netlist as the start "can show only ports, logic, netlist,
+clock_tree", not the pins, pin order and outline that the ECO keeps. The
+row stays open with its ``tool:`` reason.
+
+The timing views of both levels are written one corner to a session (SS,
+TT and FF each in a timer session of its own, ``flow/common/views.tcl``),
+as the sign-off command's notes now ask; the bank's round-3 views differ
+by corner (clock to ``cand_valid[0]`` at its two lightest loads 290 to 300
+ps at SS, 206 to 213 ps at TT and 160 to 165 ps at FF), so the top's FF
+timing reads the bank's fast delays.

@@ -49,6 +49,8 @@ release-1250          4e4eeee   rob_bank  whole sign-off  +36.1    0.0       +9.
 release               4e4eeee   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
 signoff-1250 (5)      4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
 signoff-1250          4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+signoff-1250 (6)      18b4574   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
+release-1250 (6)      18b4574   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -72,6 +74,12 @@ changed nothing and stayed at +29.1 ps. Every round was made again at
 (5) Ended SIGNOFF FAIL: its constraint checks timed out at 60 minutes
 beside another top run (runs/eco-1250.rst); the next row is the same
 configuration run again with ``patience = 6``.
+
+(6) At 800 ps, on layouts that ``make all eco`` rebuilt from an empty build
+folder on a new machine (the same DEF checksums); the bank's run without
+``--record`` (SIGNOFF OPEN on ``frozen``), then the top's with
+``--release``, which ended SIGNOFF FAIL on ``levels`` alone, with 30 checks
+passed (runs/eco-1250.rst).
 
 The ``ci`` row of 4e4eeee is a clean clone's ``.ci/run`` (42 minutes beside
 sign-off runs): every check passed, and the routed databases of both levels

@@ -13,9 +13,12 @@ by a timing ECO.
 ([doc/release-1.0.rst](doc/release-1.0.rst)). Its figures come from the
 sign-off runs made at commit 4e4eeee on layouts that `make all eco` rebuilt
 there from committed files, byte for byte the layouts of the netlist freeze
-(commit 83941df) and of the three ECO rounds; the later commits change
-documents, run records, signoff/pending and the top configurations'
-time-out factor (`patience = 6`, set before the top's 1.25 GHz run).
+(commit 83941df) and of the three ECO rounds, and from two runs of
+2026-12-21 made at commit 18b4574 on the same layouts rebuilt from an empty
+build folder (the bank's 1.25 GHz run and the top's 1.25 GHz release run);
+the later commits change documents, run records, signoff/pending, a proof
+of the merge and the top configurations' time-out factor (`patience = 6`,
+set before the top's 1.25 GHz run).
 
 - 1.20 GHz: signed off. `signoff run signoff/rob_bank.toml --release` and
   `signoff run signoff/rob_top.toml --release` both ended SIGNOFF PASS (29
@@ -26,10 +29,12 @@ time-out factor (`patience = 6`, set before the top's 1.25 GHz run).
   resizes and moves in round 1 and 21 threshold swaps in each of rounds 2
   and 3 (at most 0.06% of its 89,089 instances added or moved); the bank
   meets 800 ps unchanged. Not signed off: `rob_bank_1250` ends SIGNOFF OPEN
-  (28 passed) on its `frozen` check alone, which refuses a layout that no
-  round changed (a `tool:` row), and `rob_top_1250` ends SIGNOFF OPEN (29
-  passed, setup +4.4 ps at SS, hold +8.6 ps at FF) with only `levels` open,
-  which needs the bank's PASS. The open items are in
+  (28 passed with `--record`, 29 without) on its `frozen` check alone, which
+  refuses a layout that no round changed (a `tool:` row, tried again at
+  signoff 1.6d), and `rob_top_1250` ends SIGNOFF OPEN (29 passed, setup
+  +4.4 ps at SS, hold +8.6 ps at FF) with only `levels` open, which needs
+  the bank's PASS. With `--release` both fail on those items alone (the
+  top: 30 checks passed, `levels` failed). The open items are in
   [signoff/pending](signoff/pending).
 
 ## Targets
@@ -92,6 +97,13 @@ Closed:
 - the hand-off sets of both revisions and levels (`make handoff`; DEF
   checksums in [doc/release-1.0.rst](doc/release-1.0.rst)) and the
   integrator's notes ([doc/integration.rst](doc/integration.rst));
+- the top's one surviving mutant (bank 5's candidate reset) shown to be
+  invisible at the top's ports: its bank half is proved with the gate
+  cell's latch model, its merge half with each clock gate modelled as the
+  enable of its registers (88 proved parts, `make formal`; with the latch
+  model it stayed undecided), and the halves combine by an argument from
+  register to register, not by one proof of the whole top
+  ([runs/mutants.rst](runs/mutants.rst));
 - the project's own checks on the routed levels: outline and utilization,
   channels, SLVT share, routing layers, scan shift through all 31 chains
   (41,448 flops), the four-state run, flat timing across the levels and the
@@ -104,12 +116,10 @@ command judges them):
   check alone, which cannot judge a layout that no round changed (a
   `tool:` row; the project's count, 0 of 19,519 instances changed, stands
   in), and with `--release` it fails on that item; `rob_top_1250`'s
-  `levels` check is open with it, so its release bars cannot pass
-  either: the bank's release run failed on that item alone, and the top's
-  release run was not made (a top run takes about an hour, which did not
-  fit before the session's end);
-- the top's candidate-reset mutant survives; its bank half is proved and
-  its merge half is undecided (runs/mutants.rst);
+  `levels` check is open with it, so its release bars cannot pass either:
+  the bank's release run failed on that item alone, and the top's release
+  run (2026-12-21, commit 18b4574) failed on `levels` alone with its other
+  30 checks passed;
 - the merge's rank stage was not restructured in the freeze (its proof did
   not end in time); two of the five worst paths at 800 ps of the freeze
   layout are in it;
@@ -145,8 +155,10 @@ needs and calls it.
 Other targets: `make synth`, `make eco` (the three 1.25 GHz ECO rounds of
 both levels and the views of the last; `make eco-bank eco-top ECO_ROUND=N`
 runs one), `make handoff` (the hand-off sets of both revisions and levels),
-`make pictures`, `make checks` (`CHECK_STAGE=final` or `ecoN`), `make -C
-model` (the protocol models; needs Debian's `rumur`), `make signoff` (both
+`make pictures`, `make checks` (`CHECK_STAGE=final` or `ecoN`), `make
+formal` (the two proofs of runs/mutants.rst, about 10 minutes at eight
+tasks at once; needs SymbiYosys, Yosys with its built-in `read_slang`, and
+Yices), `make -C model` (the protocol models; needs Debian's `rumur`), `make signoff` (both
 levels, both revisions, then the four sign-off runs, each bank before its
 top) and `make release` (the same four runs with the release bars). Every
 layout stage and ECO round reruns only when the hash of its inputs
