@@ -345,7 +345,9 @@ Not checked
   The project's count of the bank's rounds (0 of 19,519 instances added,
   moved, resized or swapped) stands in for the bank's frozen check.
   ``rob_top_1250`` ends SIGNOFF OPEN with 29 checks passed and only
-  ``levels`` open (setup +4.4 ps at SS, hold +8.6 ps at FF at 800 ps).
+  ``levels`` open (setup +4.4 ps at SS, hold +8.6 ps at FF at 800 ps);
+  with the release bars (commit 18b4574) it ends SIGNOFF FAIL on
+  ``levels`` alone, its other 30 checks passed.
 * Sign-off times the top with the bank's views as given and does not judge
   them against the bank's layout. The project's flat timing of both levels
   (every bank's own netlist and parasitics) is the cross-check: setup
