@@ -51,6 +51,7 @@ signoff-1250 (5)      4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.
 signoff-1250          4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
 signoff-1250 (6)      18b4574   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
 release-1250 (6)      18b4574   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+ci                    e736c4b   both      detailed route  pass     n/a       n/a    n/a       0      n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -83,7 +84,10 @@ passed (runs/eco-1250.rst).
 
 The ``ci`` row of 4e4eeee is a clean clone's ``.ci/run`` (42 minutes beside
 sign-off runs): every check passed, and the routed databases of both levels
-equal the build's byte for byte. ``release`` rows ran with ``--release``;
+equal the build's byte for byte. The ``ci`` row of e736c4b is a clean clone's
+``.ci/run`` with an empty home folder, 25 minutes beside nothing else:
+every check passed, both routed netlists proved equal to the RTL, and each
+check's own bad input failed as it must. ``release`` rows ran with ``--release``;
 ``release-1250`` ended SIGNOFF FAIL for the bank's ``frozen`` item alone (a
 ``tool:`` row in signoff/pending). n/r: not run at that stage. n/a: does not
 apply.
