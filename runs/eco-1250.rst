@@ -176,6 +176,13 @@ other:
    FAIL  levels       0 of 1 items passed, 0 s
    SIGNOFF FAIL rob_top_1250 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
 
+``make handoff`` then built the four hand-off sets again; their DEFs have
+the checksums that doc/release-1.0.rst lists. Their ``signoff.txt`` says
+that no run was found for the three configurations whose runs were not
+made on this machine (``rob_bank``, ``rob_top``, and ``rob_top_1250``,
+whose release run wrote to a folder of its own), and SIGNOFF OPEN for
+``rob_bank_1250``.
+
 The ``frozen`` row was tried again with the bank at signoff 1.6d, each with
 ``--only frozen`` in a folder of its own: round 3's DEF against the frozen
 DEF is refused as "the final layout itself", the routed database cannot be
