@@ -112,19 +112,51 @@ check-bank:
 check-top:
 	signoff run signoff/rob_top.toml --only lock,design,bench,mutants,coverage
 
-# Both revisions of both levels, each bank before its top, whose levels
-# check needs it: 1.20 GHz on the frozen layouts, 1.25 GHz on the last ECO
-# round. A verdict of OPEN (all that failed is listed in signoff/pending)
-# does not stop make; FAIL does.
-SIGNOFF_RUNS := signoff/rob_bank.toml signoff/rob_top.toml \
-  "signoff/rob_bank_1250.toml -D round=$(ECO_LAST_ROUND)" "signoff/rob_top_1250.toml -D round=$(ECO_LAST_ROUND)"
+## sign-off
+
+# The project's own checks on the routed layouts of both revisions: the
+# frozen levels, and the top's last ECO round with the frozen bank. Each
+# stage's output is in build/runs/checks_STAGE.log.
+SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report
+SIGNOFF_CHECK_STAGES := final eco$(ECO_LAST_ROUND)
+
+# The two revisions run side by side, each bank before its top, whose
+# levels check reads the bank's report. A run's output is in
+# build/runs/NAME.log. A verdict of OPEN (all that failed is listed in
+# signoff/pending) passes here, and FAIL does not; with the release bars
+# nothing may be open.
+SIGNOFF_1200 := rob_bank rob_top
+SIGNOFF_1250 := rob_bank_1250 rob_top_1250
+SIGNOFF_CORES := 7
+
+# $(call signoff_chain,NAMES,OPTIONS): the runs of one revision in order,
+# stopping at the first that fails
+signoff_chain = for name in $(1); do \
+  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(2) > build/runs/$$name.log 2>&1 || exit 1; done
+
+# $(call signoff_all,OPTIONS)
+define signoff_all
+@mkdir -p build/runs; status=0; \
+for stage in $(SIGNOFF_CHECK_STAGES); do \
+  echo "project checks, CHECK_STAGE=$$stage"; \
+  $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CHECK_STAGE=$$stage > build/runs/checks_$$stage.log 2>&1 \
+    || { echo "project checks FAILED at CHECK_STAGE=$$stage (build/runs/checks_$$stage.log)"; status=1; }; \
+done; \
+echo "signoff run: $(SIGNOFF_1200) and $(SIGNOFF_1250) $(1)"; \
+( $(call signoff_chain,$(SIGNOFF_1200),$(1)) ) & first=$$!; \
+( $(call signoff_chain,$(SIGNOFF_1250),$(1)) ) & second=$$!; \
+wait $$first || status=1; wait $$second || status=1; \
+for name in $(SIGNOFF_1200) $(SIGNOFF_1250); do \
+  echo "$$name: $$(tail -1 build/runs/$$name.log 2>/dev/null || echo not run)"; done; \
+exit $$status
+endef
 
 signoff: all eco
-	@for run in $(SIGNOFF_RUNS); do echo "signoff run $$run"; signoff run $$run || exit 1; done
+	$(call signoff_all,)
 
-# The release bars on the same four runs; nothing may be open
+# The same runs with the release bars
 release: all eco
-	@for run in $(SIGNOFF_RUNS); do echo "signoff run $$run --release"; signoff run $$run --release || exit 1; done
+	$(call signoff_all,--release)
 
 ci: check synth early $(CI_GOALS)
 

@@ -31,14 +31,14 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
 
-# CHECK_STAGE=ecoN takes the routed levels of ECO round N, with their
-# extracted parasitics, at the 1.25 GHz revision's clock
+# CHECK_STAGE=ecoN takes the top's ECO round N and the frozen bank, routed
+# and with their extracted parasitics, at the 1.25 GHz revision's clock
 ifneq ($(filter eco%,$(CHECK_STAGE)),)
-CHECK_DEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE)/final.def
+CHECK_DEF_rob_bank ?= build/rob_bank/final.def
 CHECK_DEF_rob_top ?= build/rob_top/$(CHECK_STAGE)/final.def
-CHECK_SPEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE)/rob_bank.spef
+CHECK_SPEF_rob_bank ?= build/rob_bank/flow/results/asap7/rob_bank/base/6_final.spef
 CHECK_SPEF_rob_top ?= build/rob_top/$(CHECK_STAGE)/rob_top.spef
-CHECK_LEFS_rob_top := $(CHECK_CELL_LEFS) build/rob_bank/$(CHECK_STAGE)/rob_bank.lef
+CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) $(BANK_1250)/rob_bank.lef
 CHECK_PARASITICS ?= extracted
 CHECK_CLOCKS ?= propagated
 export CORE_PERIOD_PS = $(ECO_PERIOD_PS)

@@ -1,13 +1,18 @@
-# Timing ECO rounds for the 1.25 GHz revision, on the routed levels
+# Timing ECO rounds for the 1.25 GHz revision, on the routed top
 #
 # Round N starts from the routed database of round N-1, round 1 from the
 # frozen one (FLOW_VARIANT base), and saves its own as FLOW_VARIANT ecoN.
 # Rules and the router's command line are in tools/eco.mk.
+#
+# The bank meets 800 ps as frozen, and three rounds on it changed nothing
+# (runs/eco-1250.rst), so the revision ships the frozen bank with views
+# and constraints written at 800 ps (BANK_1250 below). A later change to
+# the bank would be a round of its own again.
 
 ECO_ROUND ?= 1
 ECO_PERIOD_PS := 800
 
-# The rounds that make the 1.25 GHz revision (runs/eco-1250.rst); its
+# The top's rounds that make the 1.25 GHz revision (runs/eco-1250.rst); its
 # sign-off runs and hand-off sets take the last
 ECO_ROUNDS := 1 2 3
 ECO_LAST_ROUND := $(lastword $(ECO_ROUNDS))
@@ -44,15 +49,45 @@ ECO_CHANGE_LIMIT := 3
 ECO_UNCOUNTED := FILLER* DECAP* TAPCELL*
 
 
+## the bank at 800 ps
+
+# The frozen routed bank's abstract and timing views, written as the
+# layout writes them (one corner a session) but with the revision's clock
+# in the constraints, and its GDS, which the top's rounds merge
+BANK_1250 := build/rob_bank/rev1250
+BANK_1250_VIEWS := $(foreach c,SS TT FF,$(BANK_1250)/rob_bank_$(c).lib) $(BANK_1250)/rob_bank.lef
+
+# $(call bank_view_1250,CORNER,FLOW_CORNER,SETTINGS)
+define bank_view_1250
+$(call layout_flow,rob_bank,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+  RUN_LOG_NAME_STEM=views_1250_$(1) CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/$(BANK_1250)/rob_bank_$(1).lib $(3))
+endef
+
+$(BANK_1250)/stamp: FORCE build/rob_bank/final.gds
+	$(call layout_stamp,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(VIEW_SCRIPTS) \
+	  constraints/rob_bank.sdc flow/eco.mk)
+
+$(BANK_1250)/rob_bank_SS.lib: export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
+$(BANK_1250)/rob_bank_SS.lib: $(BANK_1250)/stamp
+	$(call bank_view_1250,FF,BC,)
+	$(call bank_view_1250,TT,TC,)
+	$(call bank_view_1250,SS,WC,VIEW_LEF=$(CURDIR)/$(BANK_1250)/rob_bank.lef)
+	cp build/rob_bank/final.gds $(BANK_1250)/final.gds
+
+.PHONY: views-bank-1250
+views-bank-1250: $(BANK_1250)/rob_bank_SS.lib
+
+
 ## rounds as stages
 
-# Round N of a level runs again when the hash of its start database (the
+# Round N of the top runs again when the hash of its start database (the
 # routed database of round N-1, or the frozen one), of the round's scripts
-# and settings, or, at the top, of the bank's round N views changes. make eco
-# builds every round and the views of the last.
+# and settings, or of the bank's 800 ps views changes. make eco builds
+# every round and the views of the last.
 eco_db = build/$(1)/flow/results/asap7/$(1)/$(if $(filter 1,$(2)),base,eco$(shell expr $(2) - 1))
 eco_prev_gds = $(if $(filter 1,$(2)),build/$(1)/final.gds,build/$(1)/eco$(shell expr $(2) - 1)/final.gds)
-eco_bank_views = $(foreach c,SS TT FF,build/rob_bank/eco$(1)/rob_bank_$(c).lib) build/rob_bank/eco$(1)/rob_bank.lef
 
 # $(call eco_stage,LEVEL,ROUND,GOAL,FILES,PREREQUISITES)
 define eco_stage
@@ -63,12 +98,11 @@ build/$(1)/eco$(2)/final.gds: build/$(1)/eco$(2)/stamp
 	$$(MAKE) $(3) ECO_ROUND=$(2)
 endef
 
-$(foreach r,$(ECO_ROUNDS),$(eval $(call eco_stage,rob_bank,$(r),eco-bank,,)))
 $(foreach r,$(ECO_ROUNDS),$(eval $(call eco_stage,rob_top,$(r),eco-top,\
-  $(call eco_bank_views,$(r)) build/rob_bank/eco$(r)/final.gds,build/rob_bank/eco$(r)/rob_bank_SS.lib)))
+  $(BANK_1250_VIEWS) build/rob_bank/final.gds,$(BANK_1250)/rob_bank_SS.lib)))
 
 .PHONY: eco
-eco: build/rob_bank/eco$(ECO_LAST_ROUND)/rob_bank_SS.lib build/rob_top/eco$(ECO_LAST_ROUND)/rob_top_SS.lib
+eco: $(BANK_1250)/rob_bank_SS.lib build/rob_top/eco$(ECO_LAST_ROUND)/rob_top_SS.lib
 
 
 ## count check on a bad input

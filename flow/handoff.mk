@@ -1,7 +1,9 @@
 # Hand-off sets of both revisions at both levels, in build/handoff/REVISION/LEVEL
 #
-# The 1.20 GHz sets come from the frozen layout, the 1.25 GHz sets from the
-# last ECO round. Views of a round are made by the router (tools/eco.mk).
+# The 1.20 GHz sets come from the frozen layouts. At 1.25 GHz the bank's set
+# is the frozen bank with its views and constraints at 800 ps, and the top's
+# comes from its last ECO round, whose views are made by the router
+# (tools/eco.mk).
 
 .PHONY: handoff handoff-bank handoff-top handoff-bank-1250 handoff-top-1250
 
@@ -103,14 +105,12 @@ build/rob_top/rob_top_scan.txt: build/rob_top/final.gds build/rob_bank/rob_bank_
 
 ## 1.25 GHz
 
-# The revision's last round (flow/eco.mk), unless HANDOFF_ROUND names one.
-# The top's round of the same number read that round's bank views. make
+# The top's last round (flow/eco.mk), unless HANDOFF_ROUND names one. make
 # builds the rounds up to it as stages (flow/eco.mk).
 HANDOFF_ROUND ?= $(ECO_LAST_ROUND)
 
-BANK_ROUND := build/rob_bank/eco$(HANDOFF_ROUND)
 TOP_ROUND := build/rob_top/eco$(HANDOFF_ROUND)
-BANK_1250_PARTS := $(call handoff_parts,$(BANK_ROUND),rob_bank)
+BANK_1250_PARTS := $(call handoff_parts,$(BANK_1250),rob_bank)
 TOP_1250_PARTS := $(call handoff_parts,$(TOP_ROUND),rob_top)
 
 # $(call handoff_eco,LEVEL,SET): every round's record up to the handed-off
@@ -125,10 +125,9 @@ cp --parents flow/eco/round.tcl flow/eco.mk tools/eco.mk tools/eco_repair.tcl sc
 endef
 
 handoff-bank-1250: $(BANK_1250_PARTS)
-	$(call handoff_set,rob_bank,1250,$(call handoff_files,$(BANK_ROUND),rob_bank),$(BANK_ROUND)/final.gds,$(BANK_ROUND)/final.def,\
-	  $(BANK_ROUND)/rob_bank.v,$(BANK_ROUND)/rob_bank.spef)
-	$(call handoff_eco,rob_bank,build/handoff/1250/rob_bank)
-	$(call handoff_close,rob_bank,1250,rob_bank_1250,ECO round $(HANDOFF_ROUND) ($(BANK_ROUND)),$(BANK_ROUND)/final.gds $(BANK_ROUND)/final.def)
+	$(call handoff_set,rob_bank,1250,$(call handoff_files,$(BANK_1250),rob_bank),build/rob_bank/final.gds,build/rob_bank/final.def,\
+	  build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v,$(call handoff_spef,rob_bank))
+	$(call handoff_close,rob_bank,1250,rob_bank_1250,the frozen layout with its views at 800 ps,build/rob_bank/final.gds build/rob_bank/final.def)
 
 handoff-top-1250: $(TOP_1250_PARTS)
 	$(call handoff_set,rob_top,1250,$(call handoff_files,$(TOP_ROUND),rob_top),$(TOP_ROUND)/final.gds,$(TOP_ROUND)/final.def,\
@@ -136,17 +135,18 @@ handoff-top-1250: $(TOP_1250_PARTS)
 	$(call handoff_eco,rob_top,build/handoff/1250/rob_top)
 	$(call handoff_close,rob_top,1250,rob_top_1250,ECO round $(HANDOFF_ROUND) ($(TOP_ROUND)),$(TOP_ROUND)/final.gds $(TOP_ROUND)/final.def)
 
-$(BANK_ROUND)/rob_bank_func.sdc $(BANK_ROUND)/rob_bank_shift.sdc: $(BANK_ROUND)/rob_bank_%.sdc: \
-    $(BANK_ROUND)/final.gds constraints/rob_bank.sdc scripts/effective_sdc.tcl
-	$(call handoff_sdc,rob_bank,$*,$(BANK_ROUND)/final.def,$(BANK_ROUND)/rob_bank.spef,$(ECO_PERIOD_PS),$(REGFILE_LEF),)
+$(BANK_1250)/rob_bank_func.sdc $(BANK_1250)/rob_bank_shift.sdc: $(BANK_1250)/rob_bank_%.sdc: \
+    $(BANK_1250)/rob_bank_SS.lib constraints/rob_bank.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_bank,$*,build/rob_bank/final.def,$(call handoff_spef,rob_bank),$(ECO_PERIOD_PS),$(REGFILE_LEF),)
 
 $(TOP_ROUND)/rob_top_func.sdc $(TOP_ROUND)/rob_top_shift.sdc: $(TOP_ROUND)/rob_top_%.sdc: \
-    $(TOP_ROUND)/final.gds $(BANK_ROUND)/rob_bank_SS.lib constraints/rob_top.sdc scripts/effective_sdc.tcl
+    $(TOP_ROUND)/final.gds $(BANK_1250)/rob_bank_SS.lib constraints/rob_top.sdc scripts/effective_sdc.tcl
 	$(call handoff_sdc,rob_top,$*,$(TOP_ROUND)/final.def,$(TOP_ROUND)/rob_top.spef,$(ECO_PERIOD_PS),\
-	  $(BANK_ROUND)/rob_bank.lef,$(BANK_ROUND)/rob_bank_)
+	  $(BANK_1250)/rob_bank.lef,$(BANK_1250)/rob_bank_)
 
-$(BANK_ROUND)/rob_bank_scan.txt: $(BANK_ROUND)/final.gds scripts/scan_chains.tcl
-	$(call handoff_scan,$(BANK_ROUND)/final.def,$(REGFILE_LEF),)
+# The frozen bank's chains
+$(BANK_1250)/rob_bank_scan.txt: build/rob_bank/rob_bank_scan.txt
+	cp $< $@
 
-$(TOP_ROUND)/rob_top_scan.txt: $(TOP_ROUND)/final.gds $(BANK_ROUND)/rob_bank_scan.txt scripts/scan_chains.tcl
-	$(call handoff_scan,$(TOP_ROUND)/final.def,$(BANK_ROUND)/rob_bank.lef,rob_bank=$(BANK_ROUND)/rob_bank_scan.txt)
+$(TOP_ROUND)/rob_top_scan.txt: $(TOP_ROUND)/final.gds $(BANK_1250)/rob_bank_scan.txt scripts/scan_chains.tcl
+	$(call handoff_scan,$(TOP_ROUND)/final.def,$(BANK_1250)/rob_bank.lef,rob_bank=$(BANK_1250)/rob_bank_scan.txt)

@@ -1,11 +1,7 @@
-# rob_bank at 1.25 GHz: the frozen bank after its timing ECO rounds
+# rob_bank at 1.25 GHz: the frozen bank, judged again at 800 ps
 
 include = "signoff/rob_bank.limits.toml"
 design = "designs/rob_bank.json"
-
-# The revision's last ECO round (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
-[vars]
-round = "3"
 
 # The constraints give the core clock CORE_PERIOD_PS; every other figure in
 # them is the frozen revision's
@@ -60,16 +56,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.v"]
 
-# The round starts from the frozen routed bank, and only sizes, buffers and
-# threshold swaps may differ from it
-[frozen]
-start = "build/rob_bank/final.def"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-
+# The bank meets 800 ps as frozen, so the revision ships the frozen layout
+# unchanged and there is no ECO round here for a [frozen] table to judge
 [files]
 synth = "build/rob_bank/synth.v"
-def = "build/rob_bank/eco$round/final.def"
-gds = "build/rob_bank/eco$round/final.gds"
+def = "build/rob_bank/final.def"
+gds = "build/rob_bank/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,5 @@
 # rob_top at 1.25 GHz: the frozen top after its timing ECO rounds, with the
-# banks of the same round
+# frozen banks
 
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top.json"
@@ -9,7 +9,7 @@ design = "designs/rob_top.json"
 # every tool's time-out is doubled
 patience = 6
 
-# The last ECO round of both levels (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
+# The top's last ECO round (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
 [vars]
 round = "3"
 
@@ -29,12 +29,15 @@ vars = { CORE_PERIOD_PS = "800" }
 figure = "period_ns"
 max = 0.8
 
-# The bank of the same round, signed off at its own level in rob_bank_1250
+# The frozen bank, signed off at 800 ps in rob_bank_1250. Its timing views
+# are written at 800 ps because each view's minimum period follows the
+# clock in the constraints (770.94586 ps at SS against 770.94580 ps in the
+# 1.20 GHz view); every timing arc is the same.
 [[macro]]
 name = "rob_bank"
-lef = "build/rob_bank/eco$round/rob_bank.lef"
-gds = "build/rob_bank/eco$round/final.gds"
-lib = { SS = "build/rob_bank/eco$round/rob_bank_SS.lib", TT = "build/rob_bank/eco$round/rob_bank_TT.lib", FF = "build/rob_bank/eco$round/rob_bank_FF.lib" }
+lef = "build/rob_bank/rob_bank.lef"
+gds = "build/rob_bank/final.gds"
+lib = { SS = "build/rob_bank/rev1250/rob_bank_SS.lib", TT = "build/rob_bank/rev1250/rob_bank_TT.lib", FF = "build/rob_bank/rev1250/rob_bank_FF.lib" }
 report = "build/signoff/rob_bank_1250/report.json"
 
 [[macro]]
