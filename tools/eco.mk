@@ -48,24 +48,16 @@ $(call eco_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME
   VIEW_LIBERTY=$(CURDIR)/$(call eco_out,$(1))/$(1)_$(2).lib $(4))
 endef
 
-.PHONY: eco-bank eco-views-bank eco-top eco-views-top
+.PHONY: eco-top eco-views-top
 
-eco-bank:
-	$(call eco_round,rob_bank,)
-
-eco-views-bank:
-	$(call eco_view,rob_bank,FF,BC,)
-	$(call eco_view,rob_bank,TT,TC,)
-	$(call eco_view,rob_bank,SS,WC,VIEW_LEF=$(CURDIR)/$(call eco_out,rob_bank)/rob_bank.lef)
-
-# The top's round reads the views and GDS of the bank's round of the same
-# number, in place of the frozen bank's
-ECO_BANK_VIEWS = $(CURDIR)/$(call eco_out,rob_bank)
+# The top's round reads the frozen bank's GDS and its views at the
+# revision's clock (BANK_1250, flow/eco.mk), in place of the 1.20 GHz views
+ECO_BANK_VIEWS = $(CURDIR)/$(BANK_1250)
 
 eco-top:
 	$(call eco_round,rob_top,BANK_VIEWS=$(ECO_BANK_VIEWS))
 
-# The top's views read the bank's round views of the same corner
+# The top's views read the bank's 800 ps view of the same corner
 eco-views-top:
 	$(call eco_view,rob_top,FF,BC,BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_LIBS=$(ECO_BANK_VIEWS)/rob_bank_FF.lib)
 	$(call eco_view,rob_top,TT,TC,BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_LIBS=$(ECO_BANK_VIEWS)/rob_bank_TT.lib)
@@ -73,8 +65,5 @@ eco-views-top:
 	  VIEW_LEF=$(CURDIR)/$(call eco_out,rob_top)/rob_top.lef)
 
 # Views of a finished round for its hand-off set, all corners at once
-build/rob_bank/eco%/rob_bank_SS.lib: build/rob_bank/eco%/final.gds flow/common/views.tcl
-	$(MAKE) eco-views-bank ECO_ROUND=$*
-
-build/rob_top/eco%/rob_top_SS.lib: build/rob_top/eco%/final.gds build/rob_bank/eco%/rob_bank_SS.lib flow/common/views.tcl
+build/rob_top/eco%/rob_top_SS.lib: build/rob_top/eco%/final.gds $(BANK_1250)/rob_bank_SS.lib flow/common/views.tcl
 	$(MAKE) eco-views-top ECO_ROUND=$*
