@@ -120,19 +120,17 @@ check-top:
 SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report
 SIGNOFF_CHECK_STAGES := final eco$(ECO_LAST_ROUND)
 
-# The two revisions run side by side, each bank before its top, whose
-# levels check reads the bank's report. A run's output is in
-# build/runs/NAME.log. A verdict of OPEN (all that failed is listed in
-# signoff/pending) passes here, and FAIL does not; with the release bars
-# nothing may be open.
-SIGNOFF_1200 := rob_bank rob_top
-SIGNOFF_1250 := rob_bank_1250 rob_top_1250
-SIGNOFF_CORES := 7
+# The two banks run side by side, then the two tops one after the other,
+# since a top's run takes about 24 GB. A top runs only once its bank has
+# passed, since its levels check reads the bank's report. A run's output
+# is in build/runs/NAME.log. A verdict of OPEN (all that failed is listed
+# in signoff/pending) passes here, and FAIL does not; with the release bars
+# nothing may be open. Each run has a fixed number of cores.
+SIGNOFF_CORES_rob_bank := 7
+SIGNOFF_CORES_rob_top := 14
 
-# $(call signoff_chain,NAMES,OPTIONS): the runs of one revision in order,
-# stopping at the first that fails
-signoff_chain = for name in $(1); do \
-  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) $(2) > build/runs/$$name.log 2>&1 || exit 1; done
+# $(call signoff_one,LEVEL,NAME,OPTIONS)
+signoff_one = signoff run signoff/$(2).toml -j $(SIGNOFF_CORES_$(1)) $(3) > build/runs/$(2).log 2>&1
 
 # $(call signoff_all,OPTIONS)
 define signoff_all
@@ -142,11 +140,15 @@ for stage in $(SIGNOFF_CHECK_STAGES); do \
   $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CHECK_STAGE=$$stage > build/runs/checks_$$stage.log 2>&1 \
     || { echo "project checks FAILED at CHECK_STAGE=$$stage (build/runs/checks_$$stage.log)"; status=1; }; \
 done; \
-echo "signoff run: $(SIGNOFF_1200) and $(SIGNOFF_1250) $(1)"; \
-( $(call signoff_chain,$(SIGNOFF_1200),$(1)) ) & first=$$!; \
-( $(call signoff_chain,$(SIGNOFF_1250),$(1)) ) & second=$$!; \
-wait $$first || status=1; wait $$second || status=1; \
-for name in $(SIGNOFF_1200) $(SIGNOFF_1250); do \
+echo "signoff run rob_bank and rob_bank_1250 $(1)"; \
+( $(call signoff_one,rob_bank,rob_bank,$(1)) ) & bank=$$!; \
+( $(call signoff_one,rob_bank,rob_bank_1250,$(1)) ) & bank_1250=$$!; \
+top=1; top_1250=1; \
+wait $$bank || { status=1; top=0; }; \
+wait $$bank_1250 || { status=1; top_1250=0; }; \
+if [ $$top = 1 ]; then echo "signoff run rob_top $(1)"; $(call signoff_one,rob_top,rob_top,$(1)) || status=1; fi; \
+if [ $$top_1250 = 1 ]; then echo "signoff run rob_top_1250 $(1)"; $(call signoff_one,rob_top,rob_top_1250,$(1)) || status=1; fi; \
+for name in rob_bank rob_top rob_bank_1250 rob_top_1250; do \
   echo "$$name: $$(tail -1 build/runs/$$name.log 2>/dev/null || echo not run)"; done; \
 exit $$status
 endef
