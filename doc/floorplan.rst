@@ -184,8 +184,9 @@ Run  North band   Resolution pins      Overflow   Band,       East        Die ov
 1    30.1 um      whole east edge      101,687    35,613      50,294      14.6%
 2    45.0 um      north half of the    77,185     10,355      59,344      11.6%
                   east edge
-3    60.1 um      north half of the    not yet    
-                  east edge            read
+3    60.1 um      north half of the    225        222         3           0.1%
+                  east edge                       (whole      (whole
+                                                  die)        die)
 ===  ===========  ===================  =========  ==========  ==========  =========
 
 Overflow is in tracks summed over gcell edges. Run 1 shows the band short of
@@ -197,6 +198,15 @@ grew from 56,148 cells to 94,556 during placement, with about 35,000 repair
 buffers on paths that miss by up to 1.3 ns, against the plan's 30,000 cells.
 The band height therefore holds for this netlist only, and is to be set
 again when the top's netlist changes.
+
+Run 3 is the global route of the netlist-freeze placement, which ``make
+place-top`` runs after placement (the router's congestion log in
+``build/rob_top/flow/logs``). It ended with 225 tracks over on 219 gcell
+edges, each of which still has free tracks, and the router reads it by
+direction over the whole die: 222 horizontal (M2 48, M4 141, M6 33) and 3
+vertical. The band height was first chosen on an earlier netlist of 61,745
+cells, where a 60.08 um band left 209 tracks (runs/north-band.rst). The
+routed top has no router violation.
 
 Pins
 ~~~~
@@ -306,9 +316,9 @@ Bank ports                     Dir    Budget outside          Sum
                                                               + 30
 ``cand_*``                     out    240 ps                  185 + 25 + 30
 ``scan_*`` in ``func``         both   half the period         the top's 50%
-                                      + 290 ps                and its longest
-                                                              wire
-``scan_*`` in ``shift``        both   5,290 ps                5,000 + 290
+                                      + 70 ps                 and its longest
+                                                              scan wire
+``scan_*`` in ``shift``        both   5,070 ps                5,000 + 70
 =============================  =====  ======================  ===============
 
 Minimum delays are zero on every bank port, so hold is checked as if the top
@@ -324,20 +334,34 @@ Margins
 ==================================  =============  ====================  ==================
 Figure                              Target         Value                 Margin
 ==================================  =============  ====================  ==================
-bank utilization at floorplan       56%            56.1%                 on target
-bank utilization after placement    56%            58.5% (first          2.5 points over,
-                                                   placement)            from repair
+bank utilization at floorplan       56%            56.2%                 on target
+bank utilization after placement    56%            58.6% (60.8% routed)  2.6 points over,
+                                                                         from repair
 bank aspect ratio                   1.5 : 1        1.497 : 1             on target
 channel width                       12 um at most  11.964 and 11.952 um  0.036 um
-static IR drop, each level          1.5%           not yet analysed      unknown
-resolution-to-free latency          9 cycles       8 cycles (planned)    1 cycle
+static IR drop, bank                1.5%           1.25% (1.20 GHz),     0.21 points
+                                                   1.29% (1.25 GHz)
+static IR drop, top                 1.5%           0.88% (1.20 GHz),     0.59 points
+                                                   0.91% (1.25 GHz)
+resolution-to-free latency          9 cycles       8 (workload), 9 (an   none in the worst
+                                                   operation accepted    case
+                                                   with its resolution)
 broadcast cycle at 800 ps           800 ps         about 545 ps and      about 200 ps
-                                                   25 ps uncertainty
-bank ``scan_out`` in ``func``,      800 ps         715 ps with           85 ps for the last
-at 800 ps                                          uncertainty           flop to its pin
+                                                   25 ps uncertainty     (planned)
+bank ``scan_out`` in ``func``,      800 ps         470 ps outside and    136.9 ps of slack
+at 800 ps                                          25 ps uncertainty     at SS
 ==================================  =============  ====================  ==================
 
-The bank's last scan flop is the tightest of these. In ``func`` the scan
-budget leaves it about 100 ps to reach its ``scan_out`` pin at 1.20 GHz and
-85 ps at 1.25 GHz, which is why the chain stitching places it next to the
-pin.
+The utilization figures are those of ``make check-targets`` on the
+netlist-freeze layouts (``CHECK_STAGE=placed`` and ``final``). The IR drops
+and the ``scan_out`` slack are from the release 1.1 sign-off runs
+(doc/release-1.1.rst), the bank's at 1.20 GHz from ``rob_bank`` and at
+1.25 GHz from ``rob_bank_1250``; the top's figure is its VDD net, with each
+bank drawing its own run's power. The latencies are the top bench's
+``workload`` and ``latency`` runs. The broadcast row is the plan's estimate
+from the wire budgets above, and no run has measured it apart.
+
+In ``func`` the bank's last scan flop must reach its ``scan_out`` pin
+within 800 - 470 - 25 = 305 ps at 1.25 GHz, which is why the chain
+stitching places it next to the pin; the routed bank has 136.9 ps of that
+left at SS.
