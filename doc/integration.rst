@@ -9,8 +9,8 @@ revisions with the same function, floorplan, pins, macros and clock tree:
 Revision    ``clk``     Layout                          Sign-off configuration
 ==========  ==========  ==============================  ========================
 1.20 GHz    833.3 ps    the frozen routed levels        ``rob_bank``, ``rob_top``
-1.25 GHz    800 ps      the last timing ECO round on    ``rob_bank_1250``,
-                        the frozen routed levels        ``rob_top_1250``
+1.25 GHz    800 ps      the frozen routed bank; the     ``rob_bank_1250``,
+                        top's last timing ECO round     ``rob_top_1250``
 ==========  ==========  ==============================  ========================
 
 These notes give what the core's integration must connect and guarantee. The
@@ -107,8 +107,8 @@ top, sign-off latency and skew      338 ps, 18.6 ps         top whole sign-off r
 The ECO rounds leave the clock tree as it is: each round counts the tree's
 cells and nets before and after and stops on a change (none in the three
 rounds), and ``rob_top_1250``'s frozen check holds the tree against the
-freeze. No round rerouted a net at either level, and the bank's layout is
-unchanged, so the 1.25 GHz latencies are those above: the bank's 1.25 GHz
+freeze. No round rerouted a net, and the 1.25 GHz revision ships the
+frozen bank, so the 1.25 GHz latencies are those above: the bank's 1.25 GHz
 run reads the same 177.0 ps mean register arrival and 15.5 ps of skew at SS,
 the top's 1.25 GHz run 337.7 ps of latency and 18.8 ps of skew (338 ps
 and 18.6 ps at 1.20 GHz).
@@ -275,8 +275,8 @@ top static IR drop           0.88% VDD,  top whole sign-off run, 83941df
 ===========================  ==========  =====================================
 
 The drops of the two levels add to 2.13% at 1.20 GHz, within the
-specification's 3%. At 1.25 GHz the bank's run (``rob_bank_1250`` on ECO
-round 3) reads 25.5 mW and 1.29%, and ``rob_top_1250`` loads each bank with
+specification's 3%. At 1.25 GHz the bank's run (``rob_bank_1250`` on the
+frozen bank) reads 25.5 mW and 1.29%, and ``rob_top_1250`` loads each bank with
 those 25.5 mW: 0.91% on VDD and 0.89% on VSS at 234.8 mW in all, 2.20%
 with the bank's own, within the specification's 3%.
 
@@ -286,10 +286,11 @@ Hand-off sets
 ``make handoff`` builds a set for each level and revision in
 ``build/handoff/REVISION/LEVEL`` (``1200`` or ``1250``). ``make
 handoff-bank handoff-top`` builds the 1.20 GHz sets from the frozen layout,
-and ``make handoff-bank-1250 handoff-top-1250`` the 1.25 GHz sets from the
-revision's last ECO round (round 3), or from round N with
-``HANDOFF_ROUND=N``. make runs the rounds up to it first, each a stage that
-reruns only when its inputs change.
+and ``make handoff-bank-1250 handoff-top-1250`` the 1.25 GHz sets: the
+bank's from the frozen layout with its views and mode constraints written
+at 800 ps, the top's from its last ECO round (round 3), or from round N
+with ``HANDOFF_ROUND=N``. make runs the rounds up to it first, each a stage
+that reruns only when its inputs change.
 
 =====================  =======================================================
 File                   Contents
@@ -307,8 +308,9 @@ File                   Contents
 ``LEVEL_scan.txt``     scan chains: clock, edge, length, polarity and order
 ``signoff.txt``        verdict and figures of the revision's sign-off run,
                        or a line saying that no run was found
-``eco/``               1.25 GHz only: every round's count of changed
-                       instances and its report, and the round's scripts
+``eco/``               the top's 1.25 GHz set only: every round's count of
+                       changed instances and its report, and the round's
+                       scripts
 ``README.txt``         the commit, the layout and the clock periods of the set
 ``SHA256SUMS``         checksums of every file in the set
 =====================  =======================================================
@@ -333,26 +335,17 @@ also says whether the set's GDS and DEF are the files that the run judged.
 Not checked
 -----------
 
-* Both levels of the 1.20 GHz revision are signed off: SIGNOFF PASS of both
-  whole runs with the release bars, made at commit 4e4eeee on layouts byte
-  for byte those of the netlist freeze (commit 83941df), the top's with
-  ``levels`` and ``record``.
-* The 1.25 GHz revision is not signed off. No ECO round changed the bank,
-  and the sign-off command's ``frozen`` check refuses a layout that is byte
-  for byte its start ("the final layout itself"), so the bank's run ends
-  OPEN with that one item (a ``tool:`` row in signoff/pending), and the
-  top's ``levels`` check, which needs the bank's PASS, stays open with it.
-  The project's count of the bank's rounds (0 of 19,519 instances added,
-  moved, resized or swapped) stands in for the bank's frozen check.
-  ``rob_top_1250`` ends SIGNOFF OPEN with 29 checks passed and only
-  ``levels`` open (setup +4.4 ps at SS, hold +8.6 ps at FF at 800 ps);
-  with the release bars (commit 18b4574) it ends SIGNOFF FAIL on
-  ``levels`` alone, its other 30 checks passed.
+* Both levels of both revisions are signed off: SIGNOFF PASS of the four
+  whole runs with the release bars, made by one ``make release`` in a clean
+  clone of commit f7286c3 (release 1.1, doc/release-1.1.rst), on layouts
+  byte for byte those of the netlist freeze (commit 83941df) and of the
+  top's ECO round 3. The tops' runs include ``levels`` and ``record``, and
+  the 1.25 GHz top's its ``frozen`` check against the freeze.
 * Sign-off times the top with the bank's views as given and does not judge
   them against the bank's layout. The project's flat timing of both levels
   (every bank's own netlist and parasitics) is the cross-check: setup
   +7.3 ps at SS and hold +3.3 ps at FF on the 1.20 GHz layouts, +4.4 ps and
-  +1.9 ps at 800 ps on ECO round 3. Flat timing counts the port budgets
+  +1.9 ps at 800 ps on the top's ECO round 3 with the frozen bank. Flat timing counts the port budgets
   from the register nearest the mean arrival of all registers, the banks'
   included, which at SS is about 70 ps earlier than the top's own register
   that sign-off and the mode files name as reference; the chip should time the ports

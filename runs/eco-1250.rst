@@ -3,16 +3,23 @@
 
 The 1.25 GHz revision starts from the routed, signed-off databases of the
 1.20 GHz netlist freeze (commit 83941df) and changes them only by scripted
-rounds (``make eco`` builds them all; ``make eco-bank eco-views-bank eco-top
-ECO_ROUND=N`` runs one): sizing, threshold swaps, buffering and cell moves,
-then incremental routing, fill and a new GDS. ``scripts/eco_count.tcl``
-counts each round's changed instances against its start and fails a round
-that adds or moves more than 3% of the level's instances (``make
-eco-count-case`` shows it failing a round over the limit, in CI). Each
-round runs on four threads, and a round's stamp holds the hash of its start
-database, scripts and settings, so ``make`` reruns a round only when one of
-them changes. The revision has three rounds (``ECO_ROUNDS`` in
-flow/eco.mk), the most that the revision allows.
+rounds: sizing, threshold swaps, buffering and cell moves, then incremental
+routing, fill and a new GDS. ``scripts/eco_count.tcl`` counts each round's
+changed instances against its start and fails a round that adds or moves
+more than 3% of the level's instances (``make eco-count-case`` shows it
+failing a round over the limit, in CI). Each round runs on four threads,
+and a round's stamp holds the hash of its start database, scripts and
+settings, so ``make`` reruns a round only when one of them changes. The
+revision has three rounds of the top (``ECO_ROUNDS`` in flow/eco.mk), the
+most that the revision allows; ``make eco`` builds them, and ``make eco-top
+ECO_ROUND=N`` runs one.
+
+Three rounds were also run on the bank (commits 4e4eeee and 18b4574, table
+below). They changed nothing, because the bank meets 800 ps as frozen, so
+from release 1.1 on the revision ships the frozen bank itself, with its
+timing views and mode constraints written again at 800 ps
+(``build/rob_bank/rev1250``, flow/eco.mk), and the bank has no round in
+``make eco``. See "The frozen bank in the revision" at the end.
 
 Rounds
 ------
@@ -197,3 +204,42 @@ as the sign-off command's notes now ask; the bank's round-3 views differ
 by corner (clock to ``cand_valid[0]`` at its two lightest loads 290 to 300
 ps at SS, 206 to 213 ps at TT and 160 to 165 ps at FF), so the top's FF
 timing reads the bank's fast delays.
+
+The frozen bank in the revision
+-------------------------------
+
+The bank's three rounds changed no instance, so the layout that
+``rob_bank_1250`` judged was byte for byte the frozen bank, and its
+``frozen`` check, which compares a changed layout with its start, refused
+it. A round that changes nothing is no ECO, so release 1.1 configures the
+revision as what it is: ``rob_bank_1250`` judges the frozen bank's own
+netlist, DEF and GDS at 800 ps, with the same locked limits, the period
+goal and the workload at 800 ps, and has no ``[frozen]`` table. A later
+change to the bank for 1.25 GHz would be a round again, with its
+``[frozen]`` table.
+
+The top's rounds and ``rob_top_1250`` read the frozen bank's abstract and
+GDS, and timing views written from its routed database with the core clock
+at 800 ps, one corner a session. These views equal the 1.20 GHz views in
+every timing arc; only the minimum period differs, in its last digits
+(770.94586 ps against 770.94580 ps at SS, 421.73126 ps against
+421.73120 ps at FF), since it follows the clock in the constraints. They
+are byte for byte the views that the bank's round 3 wrote at 800 ps, so
+the top's three rounds, run again on them, gave the same DEFs (round 3
+``bc7cb97c...``, as in doc/release-1.0.rst).
+
+One ``make release`` in a clean clone of f7286c3 (doc/release-1.1.rst)
+rebuilt the bank's 800 ps views and the top's three rounds from an empty
+build folder with the same DEFs, and both 1.25 GHz runs ended SIGNOFF PASS
+with the release bars:
+
+==============  ==============  ========  =======  ======================  ========
+Configuration   Checks passed   Setup SS  Hold FF  IR drop                 Power
+==============  ==============  ========  =======  ======================  ========
+rob_bank_1250   29              +36.1 ps  +9.2 ps  1.29% VDD, 1.24% VSS    25.5 mW
+rob_top_1250    31              +4.4 ps   +8.6 ps  0.91% VDD, 0.89% VSS    234.8 mW
+==============  ==============  ========  =======  ======================  ========
+
+``rob_top_1250``'s ``levels`` check read the bank's PASS on the same GDS,
+and its ``frozen`` check found no change to the logic, pins, pin order,
+outline or clock tree since the freeze.

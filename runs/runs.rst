@@ -52,6 +52,13 @@ signoff-1250          4e4eeee   rob_top   whole sign-off  +4.4     0.0       +8.
 signoff-1250 (6)      18b4574   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
 release-1250 (6)      18b4574   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
 ci                    e736c4b   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+ci                    2dd2b25   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+release-1.1 (7)       f7286c3   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
+release-1.1 (7)       f7286c3   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
+                                (800 ps)
+release-1.1 (7)       f7286c3   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
+release-1.1 (7)       f7286c3   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+                                (800 ps)
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -91,6 +98,16 @@ check's own bad input failed as it must. ``release`` rows ran with ``--release``
 ``release-1250`` ended SIGNOFF FAIL for the bank's ``frozen`` item alone (a
 ``tool:`` row in signoff/pending). n/r: not run at that stage. n/a: does not
 apply.
+
+(7) One ``make release`` in a clean clone of f7286c3 with an empty build
+folder: the 1.20 GHz runs, then ``rob_bank_1250`` on the frozen bank and
+``rob_top_1250`` on the top's ECO round 3, each with ``--release``, after
+the project's checks passed at ``CHECK_STAGE=final`` and ``eco3``. All four
+ended SIGNOFF PASS (doc/release-1.1.rst).
+
+The ``ci`` row of 2dd2b25 is a clean clone's ``.ci/run`` with an empty home
+folder, 18 minutes beside the first minutes of that release run: every
+check passed.
 
 Records
 -------

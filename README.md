@@ -4,71 +4,67 @@ gumweed-rob is the out-of-order commit and memory-ordering window of a server
 core. It holds 384 in-flight operations in eight hardened `rob_bank`
 partitions of 48 entries under `rob_top`, frees each entry as soon as every
 older branch and load has resolved, and returns up to eight freed entries a
-cycle to rename. It is built in ASAP7 at 1.20 GHz, to be raised to 1.25 GHz
-by a timing ECO.
+cycle to rename. It is built in ASAP7 at 1.20 GHz and raised to 1.25 GHz by
+a timing ECO of the top, in which the frozen banks meet the faster clock as
+they are.
 
 ![rob_top routed](doc/images/rob_top_routed.png)
 
-**Release 1.0** is the commit tagged `v1.0`
-([doc/release-1.0.rst](doc/release-1.0.rst)). Its figures come from the
-sign-off runs made at commit 4e4eeee on layouts that `make all eco` rebuilt
-there from committed files, byte for byte the layouts of the netlist freeze
-(commit 83941df) and of the three ECO rounds, and from two runs of
-2026-12-21 made at commit 18b4574 on the same layouts rebuilt from an empty
-build folder (the bank's 1.25 GHz run and the top's 1.25 GHz release run);
-the later commits change documents, run records, signoff/pending, a proof
-of the merge and the top configurations' time-out factor (`patience = 6`,
-set before the top's 1.25 GHz run).
+**Release 1.1** is commit f7286c3 ([doc/release-1.1.rst](doc/release-1.1.rst));
+the commits after it change only documents and run records. Both revisions
+are signed off at both levels with the release bars. One run of `make
+release` in a clean clone of f7286c3 with an empty build folder
+(2026-12-21) rebuilt both levels and the top's three ECO rounds from
+committed files, passed the project's checks on the layouts of both
+revisions, and ended with four SIGNOFF PASS verdicts:
 
-- 1.20 GHz: signed off. `signoff run signoff/rob_bank.toml --release` and
-  `signoff run signoff/rob_top.toml --release` both ended SIGNOFF PASS (29
-  and 30 checks, the top's `levels` and `record` among them): setup
-  +69.4 ps and +8.3 ps at SS, hold +9.2 ps and +8.6 ps at FF.
-- 1.25 GHz: three ECO rounds ([runs/eco-1250.rst](runs/eco-1250.rst)) took
-  the top from -23.0 ps to meeting 800 ps with 965 threshold swaps,
-  resizes and moves in round 1 and 21 threshold swaps in each of rounds 2
-  and 3 (at most 0.06% of its 89,089 instances added or moved); the bank
-  meets 800 ps unchanged. Not signed off: `rob_bank_1250` ends SIGNOFF OPEN
-  (28 passed with `--record`, 29 without) on its `frozen` check alone, which
-  refuses a layout that no round changed (a `tool:` row, tried again at
-  signoff 1.6d), and `rob_top_1250` ends SIGNOFF OPEN (29 passed, setup
-  +4.4 ps at SS, hold +8.6 ps at FF) with only `levels` open, which needs
-  the bank's PASS. With `--release` both fail on those items alone (the
-  top: 30 checks passed, `levels` failed). The open items are in
-  [signoff/pending](signoff/pending).
+- 1.20 GHz: `rob_bank` SIGNOFF PASS (29 checks) and `rob_top` SIGNOFF PASS
+  (30 checks, `levels` and `record` among them): setup +69.4 ps and
+  +8.3 ps at SS, hold +9.2 ps and +8.6 ps at FF.
+- 1.25 GHz: `rob_bank_1250` SIGNOFF PASS (29 checks) on the frozen bank,
+  which meets 800 ps unchanged, and `rob_top_1250` SIGNOFF PASS (31 checks,
+  `frozen` and `levels` among them) on the top's ECO round 3: setup
+  +36.1 ps and +4.4 ps at SS, hold +9.2 ps and +8.6 ps at FF. Three
+  scripted rounds ([runs/eco-1250.rst](runs/eco-1250.rst)) took the top
+  from -23.0 ps to meeting 800 ps with 965 threshold swaps, resizes and
+  moves in round 1 and 21 threshold swaps in each of rounds 2 and 3 (at
+  most 0.06% of its 89,089 instances added or moved).
+
+signoff/pending is empty. Release 1.0 was commit bd65015
+([doc/release-1.0.rst](doc/release-1.0.rst)).
 
 ## Targets
 
-Figures come from the whole sign-off runs of 2026-12-21 made at commit
-4e4eeee (1.20 GHz: `rob_bank` and `rob_top` with `--release`; 1.25 GHz:
-`rob_bank_1250` and `rob_top_1250` on ECO round 3 with `--record`), from
-the project's checks on the same layouts, and from the benches and mutant
-run on the RTL, unless the row says otherwise. Slack is at SS, 0.63 V,
-100 C with 5% OCV and 25 ps of setup uncertainty; hold is at FF with 8 ps.
-[runs/runs.rst](runs/runs.rst) tables every run and
+Figures come from the `make release` run of release 1.1 at commit f7286c3
+(the four whole sign-off runs with `--release`, and the project's checks
+at `CHECK_STAGE=final` and `eco3` on the same layouts), and from the
+benches and mutant run on the RTL, unless the row says otherwise. Slack is
+at SS, 0.63 V, 100 C with 5% OCV and 25 ps of setup uncertainty; hold is at
+FF with 8 ps. [runs/runs.rst](runs/runs.rst) tables every run and
 [runs/closure.rst](runs/closure.rst) records how the top was closed.
 
 | Target | Specification | 1.20 GHz | 1.25 GHz | Run |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | bank +36.1 ps; top +4.4 ps (round 3; not signed off, see Status) | whole runs |
+| Core clock | 1.20 GHz (833.3 ps), then 1.25 GHz (800 ps) | bank +69.4 ps; top +8.3 ps | bank +36.1 ps; top +4.4 ps | whole runs |
 | Hold | no violation, FF | bank +9.2 ps; top +8.6 ps | bank +9.2 ps; top +8.6 ps | whole runs |
-| Flat timing of both levels | setup at SS, hold at FF | +7.3 ps, +3.3 ps | +4.4 ps, +1.9 ps (round 3; -6.8 ps on round 2) | `make flat-timing CHECK_STAGE=final`, `CHECK_STAGE=eco3` |
+| Flat timing of both levels | setup at SS, hold at FF | +7.3 ps, +3.3 ps | +4.4 ps, +1.9 ps | `make flat-timing CHECK_STAGE=final`, `CHECK_STAGE=eco3` |
 | Dispatch rate | at least 7,900 per 1,000 cycles | 7,948 | same RTL | bench `workload` |
 | Free rate | at least 7,900 per 1,000 cycles | 7,940 | same RTL | bench `workload` |
 | Resolution to free | at most 9 cycles | 8 (workload), 9 (operation accepted with its resolution) | same RTL | bench `workload`, `latency` |
-| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | bank 0.45%, top 12.60% (round 3) | `make check-targets CHECK_STAGE=final`, the round's count |
+| SLVT share | at most 25% of cells (plan: 15% at 1.20 GHz) | bank 0.5%, top 12.3% | bank 0.5%, top 12.6% | `make check-targets CHECK_STAGE=final`, `CHECK_STAGE=eco3` |
 | Partition utilization, outline | 56%, rectangular 1.5:1 | 56.2% at 1.497:1 at the floorplan; 60.8% routed | frozen | check-targets, bank sign-off |
 | Outline | frozen at RTL freeze | bank die 5,767.8 um2, top die 83,656.1 um2 (goals met) | frozen | whole runs |
 | Channels between partitions | at most 12 um | 11.964 um | frozen | check-targets |
-| Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | the same, 0 (no net routed again) | whole runs |
+| Routing layers | M1 to M6 bank, M1 to M7 top | M6 and M7, router violations 0 | the same, 0 | whole runs |
 | Static IR drop | 3% in all, 1.5% a level | bank 1.25%; top 0.88% (VDD), 0.86% (VSS); 2.13% in all | bank 1.29%; top 0.91% (VDD), 0.89% (VSS); 2.20% in all | whole runs |
 | Bank select-and-update | one cycle | one-cycle loop; bank meets timing | same RTL | bank sign-off |
 | Mutants, coverage | bars of the sign-off command | bank 30 of 30, top 29 of 30; 100% lines and branches | same RTL | whole runs |
-| Block size | about 280,000 placed cells | about 245,000 (bank 19,517, top 89,081) | | routed layouts |
+| Block size | about 280,000 placed cells | about 245,000 (bank 19,517, top 89,081) | the same, no instance added | routed layouts |
 
 The SRAMs are loaded at their Liberty power at the workload (8.6 mW each),
 above the specification's 2 mW, so both IR figures keep a margin. The top's
-figure counts each bank's own whole-run power once (24.6 mW).
+figure counts each bank's own whole-run power once (24.6 mW at 1.20 GHz,
+25.5 mW at 1.25 GHz).
 
 ## Status
 
@@ -85,17 +81,17 @@ Closed:
   branches at both levels, mutants 30 of 30 (bank) and 29 of 30 (top);
 - synthesis, floorplan, scan, clock tree, routing, fill and GDS of both
   levels, the views and the hand-off sets (`make handoff`);
-- SIGNOFF PASS of both levels at 1.20 GHz, in func and shift at SS, TT and
-  FF, with the release bars (`--release`) and the top's `levels` and
-  `record` checks;
-- the 1.25 GHz timing ECO: three scripted rounds on both levels
+- SIGNOFF PASS of both levels in both revisions, in func and shift at SS,
+  TT and FF, with the release bars (`--release`), the tops' `levels` and
+  `record` checks and the 1.25 GHz top's `frozen` check, all from one
+  `make release` in a clean clone of f7286c3;
+- the 1.25 GHz timing ECO: three scripted rounds on the top
   ([runs/eco-1250.rst](runs/eco-1250.rst), `make eco`), each under the
-  3% count of changed instances, the top meeting 800 ps in every sign-off
-  check that could judge it, and flat timing across both levels passing at
-  800 ps on round 3;
+  3% count of changed instances, and the frozen bank, which meets 800 ps
+  as it is (three rounds on it changed nothing);
 - equivalence of both routed netlists to the RTL, in CI and at sign-off;
 - the hand-off sets of both revisions and levels (`make handoff`; DEF
-  checksums in [doc/release-1.0.rst](doc/release-1.0.rst)) and the
+  checksums in [doc/release-1.1.rst](doc/release-1.1.rst)) and the
   integrator's notes ([doc/integration.rst](doc/integration.rst));
 - the top's one surviving mutant (bank 5's candidate reset) shown to be
   invisible at the top's ports: its bank half is proved with the gate
@@ -104,25 +100,18 @@ Closed:
   model it stayed undecided), and the halves combine by an argument from
   register to register, not by one proof of the whole top
   ([runs/mutants.rst](runs/mutants.rst));
-- the project's own checks on the routed levels: outline and utilization,
-  channels, SLVT share, routing layers, scan shift through all 31 chains
-  (41,448 flops), the four-state run, flat timing across the levels and the
-  clock report (`make checks CHECK_STAGE=final`).
+- the project's own checks on the routed levels of both revisions, run by
+  `make signoff` and `make release`: outline and utilization, channels,
+  SLVT share, routing layers, scan shift through all 31 chains (41,448
+  flops), the four-state run, flat timing across the levels and the clock
+  report (`CHECK_STAGE=final` and `eco3`).
 
-Open (listed in [signoff/pending](signoff/pending) where the sign-off
-command judges them):
+Open, none of them a sign-off item ([signoff/pending](signoff/pending) is
+empty):
 
-- the 1.25 GHz sign-off: `rob_bank_1250` ends SIGNOFF OPEN on its `frozen`
-  check alone, which cannot judge a layout that no round changed (a
-  `tool:` row; the project's count, 0 of 19,519 instances changed, stands
-  in), and with `--release` it fails on that item; `rob_top_1250`'s
-  `levels` check is open with it, so its release bars cannot pass either:
-  the bank's release run failed on that item alone, and the top's release
-  run (2026-12-21, commit 18b4574) failed on `levels` alone with its other
-  30 checks passed;
 - the merge's rank stage was not restructured in the freeze (its proof did
   not end in time); two of the five worst paths at 800 ps of the freeze
-  layout are in it;
+  layout are in it, and the ECO rounds met 800 ps without it;
 - the top is about twice its planned size (65,343 synthesized cells against
   30,000); no scan test patterns or fault coverage were made.
 
@@ -152,19 +141,26 @@ and CI targets (`scripts/check_floorplan.tcl`, `scripts/check_layout.tcl`),
 and proves both routed netlists equal to the RTL. `.ci/run` installs what it
 needs and calls it.
 
-Other targets: `make synth`, `make eco` (the three 1.25 GHz ECO rounds of
-both levels and the views of the last; `make eco-bank eco-top ECO_ROUND=N`
-runs one), `make handoff` (the hand-off sets of both revisions and levels),
-`make pictures`, `make checks` (`CHECK_STAGE=final` or `ecoN`), `make
-formal` (the two proofs of runs/mutants.rst, about 10 minutes at eight
-tasks at once; needs SymbiYosys, Yosys with its built-in `read_slang`, and
-Yices), `make -C model` (the protocol models; needs Debian's `rumur`), `make signoff` (both
-levels, both revisions, then the four sign-off runs, each bank before its
-top) and `make release` (the same four runs with the release bars). Every
-layout stage and ECO round reruns only when the hash of its inputs
-changes. `make signoff` runs the commands by which this release's runs
-were made (`make all eco`, then each run); it was not run end to end as one
-command, which takes about four hours, most of it in the two top runs.
+Other targets: `make synth`, `make eco` (the top's three 1.25 GHz ECO
+rounds, the views of the last, and the frozen bank's views at 800 ps;
+`make eco-top ECO_ROUND=N` runs one round), `make handoff` (the hand-off
+sets of both revisions and levels), `make pictures`, `make checks`
+(`CHECK_STAGE=final` or `ecoN`), `make formal` (the two proofs of
+runs/mutants.rst, about 10 minutes at eight tasks at once; needs
+SymbiYosys, Yosys with its built-in `read_slang`, and Yices), `make -C
+model` (the protocol models; needs Debian's `rumur`), `make signoff` and
+`make release`. Every layout stage and ECO round reruns only when the hash
+of its inputs changes.
+
+`make signoff` builds both levels and both revisions (`make all eco`), runs
+the project's checks on the layouts of both revisions, then the four
+sign-off runs: the two banks side by side, then the two tops, each after
+its bank. It fails when a check fails or a run ends SIGNOFF FAIL, and ends
+with each run's verdict; the runs' output is in `build/runs`. `make
+release` does the same with the release bars, where nothing may be open.
+From a clean clone with an empty build folder `make release` took 91
+minutes at f7286c3 and ended with four SIGNOFF PASS verdicts; `make
+signoff`, the same runs without the bars, was not run on its own.
 
 The project needs:
 
