@@ -49,7 +49,10 @@ top's ``levels`` check, which needs the bank's PASS, stayed open with it.
   (``CHECK_STAGE=final``) and on the top's round 3 with the frozen bank
   (``CHECK_STAGE=eco3``), and fail when one fails. The two banks' runs go
   side by side and the tops' runs one after the other, since a top's run
-  takes about 24 GB.
+  takes about 24 GB. With each run replaced by a stand-in command, the
+  target was seen to fail on a check stage that has no layout
+  (``SIGNOFF_CHECK_STAGES="final eco9"``), and to skip ``rob_top`` and
+  fail when the stand-in for ``rob_bank`` failed.
 * signoff/pending is empty: the ``rob_bank_1250:frozen`` and
   ``rob_top_1250:levels`` rows were removed, since nothing fails under
   them.
