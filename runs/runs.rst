@@ -59,6 +59,7 @@ release-1.1 (7)       f7286c3   rob_bank  whole sign-off  +36.1    0.0       +9.
 release-1.1 (7)       f7286c3   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
 release-1.1 (7)       f7286c3   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
                                 (800 ps)
+ci                    8154bd1   both      detailed route  pass     n/a       n/a    n/a       0      n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -106,8 +107,9 @@ the project's checks passed at ``CHECK_STAGE=final`` and ``eco3``. All four
 ended SIGNOFF PASS (doc/release-1.1.rst).
 
 The ``ci`` row of 2dd2b25 is a clean clone's ``.ci/run`` with an empty home
-folder, 18 minutes beside the first minutes of that release run: every
-check passed.
+folder, 18 minutes beside the first minutes of that release run, and the
+row of 8154bd1 the same, 17 minutes beside nothing else: every check
+passed in both.
 
 Records
 -------
