@@ -29,13 +29,16 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SETTINGS_TEXT = threads $(SYNTH_THREADS) period $(SYNTH_PERIOD_PS) vt $(SYNTH_VT) dont_use $(SYNTH_DONT_USE) leak_price $(SYNTH_LEAK_PRICE)
 SYNTH_SETTINGS = threads $(SYNTH_THREADS) period $(SYNTH_PERIOD_PS) vt '$(SYNTH_VT)' dont_use '$(SYNTH_DONT_USE)' leak_price $(SYNTH_LEAK_PRICE)
 
-# $(call synthesize,LEVEL,FILES,BLACKBOX,RESETS,MACRO_LIBS) into build/LEVEL
+# $(call synthesize,LEVEL,FILES,BLACKBOX,RESETS,MACRO_LIBS[,OUT]) into OUT,
+# build/LEVEL by default
+synth_out = $(or $(1),build/$(2))
 define synthesize
-$(SYNTH_TOOL) --run-record build/$(1)/synth.run.json $(SYNTH_SCRIPT) \
-  top $(1) out build/$(1) sdc constraints/$(1).sdc files '$(strip $(2))' \
+$(SYNTH_TOOL) --run-record $(call synth_out,$(6),$(1))/synth.run.json $(SYNTH_SCRIPT) \
+  top $(1) out $(call synth_out,$(6),$(1)) sdc constraints/$(1).sdc files '$(strip $(2))' \
   blackbox '$(3)' resets '$(4)' macro_libs '$(5)' $(SYNTH_SETTINGS) \
-  > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
-grep -h 'FLOW-040\|FLOW-041\|FLOW-042\|FLOW-046\|PROOF-001' build/$(1)/synth.log > build/$(1)/synth_timing.txt
-echo '# ideal clocks, wires by fan-out, and wide nets not yet buffered' >> build/$(1)/synth_timing.txt
-cat build/$(1)/synth_slack.txt >> build/$(1)/synth_timing.txt
+  > $(call synth_out,$(6),$(1))/synth.log 2>&1 || { tail -20 $(call synth_out,$(6),$(1))/synth.log; exit 1; }
+grep -h 'FLOW-040\|FLOW-041\|FLOW-042\|FLOW-046\|PROOF-001' $(call synth_out,$(6),$(1))/synth.log \
+  > $(call synth_out,$(6),$(1))/synth_timing.txt
+echo '# ideal clocks, wires by fan-out, and wide nets not yet buffered' >> $(call synth_out,$(6),$(1))/synth_timing.txt
+cat $(call synth_out,$(6),$(1))/synth_slack.txt >> $(call synth_out,$(6),$(1))/synth_timing.txt
 endef
