@@ -92,6 +92,9 @@ layout: $(LAYOUT_GOALS)
 # Rounds on the routed levels for the 1.25 GHz revision (flow/eco.mk)
 include tools/eco.mk
 
+# The register-file port clock check of release 1.2 (flow/gated.mk)
+include tools/macro_clocks.mk
+
 
 ## checks
 

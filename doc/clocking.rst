@@ -144,3 +144,84 @@ At the top they cover the dispatch input registers (opened on acceptance),
 each bank's write registers, the dispatch and report stages, the per-tag
 masks, and the merge's arrival, compare, held, free and load-store
 registers, each opened while it holds a valid entry.
+
+Register-file port clocks (release 1.2)
+---------------------------------------
+
+Up to release 1.1 each bank's two register files take the core clock
+directly on ``rclk`` and ``wclk``. Each macro has one clock buffer of its
+own (``BUFx12f_ASAP7_75t_L``, a copy of the nearest leaf buffer of the
+register tree), placed beside its clock pins and driving both. The macro's
+Liberty view charges internal power on every clock edge, whatever
+``ren_in`` and ``wen_in`` say, so the two macros of a bank draw 6.6 mW each
+at the workload, about half of it on cycles with no access. In release 1.2
+each port's clock runs only on cycles with an access.
+
+Each port gets its own ``rob_clock_gate`` in ``rob_sram_64x64``:
+``u_read_gate`` is enabled by ``ren`` and drives ``rclk`` (net
+``read_clk``), ``u_write_gate`` is enabled by ``wen`` and drives ``wclk``
+(net ``write_clk``). The test enable of both is ``scan_en``, so in
+``shift`` both ports are clocked on every cycle, as in release 1.1. The
+macro samples ``ren_in`` and ``wen_in`` at the rising edge and does nothing
+with either low (the read word is held), so a stopped edge changes nothing
+that the ports or registers show. That is the only change to the RTL, and
+it is made as a patch on release 1.1's RTL (see the Integration notes for
+what a user of the block sees).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The macro's own clock buffer stays where it is, on the same tree net, and
+drives the two gates' clock inputs in place of the two macro pins. Each
+gate drives one 25 fF macro pin. The wrapper's ``ICGx1`` slews past the
+library's limit into that load at SS, so the layout uses ``ICGx8DC`` in
+LVT, the tree's threshold, whose clock-to-output delay into that load is
+18 ps at FF against 30 ps for ``ICGx4``. Nothing on the register tree
+changes: the tree net keeps its loads, and the registers' clock arrivals
+and the bank's port timing stay as released.
+
+The gates add their delay behind the buffer, and the buffer gets faster
+with its lighter load. In release 1.1 the macros' clock pins arrive at
+123 to 127 ps at FF and 211 to 214 ps at SS, 36 ps after the earliest
+register at FF. The gated arrival must stay within 15 ps of that at FF,
+because the macros' write port has the least hold in the bank: +27.4 ps at
+FF in sign-off (``wdata_in[30]`` from ``wr_record_q[30]``, through hold
+buffers). A later macro clock costs hold there one for one, and gives the
+read data that much less setup to the candidate registers, which have over
+400 ps at SS.
+
+The enables reach the gates as they reach the macro pins today. ``ren`` is
+the select's valid, from the eligible registers through the selection
+(+187 ps of setup at the macro pin at SS at 833.3 ps), and ``wen`` comes
+from the write registers through hold buffers. A gate samples its enable
+against its own clock pin, which is one gate delay earlier than the macro
+pin, so the enable setup must be met at SS at 800 ps with that included.
+
+The change as an ECO
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed bank stays as it is, and a scripted stage adds the
+four gates to a copy of its routed database. It finds the macros by their
+master, their clock pins as the macro pins on clock nets, the enable nets
+on the paired ``ren_in`` and ``wen_in`` pins, and the scan enable as the
+net below the ``scan_en`` port, through its buffer tree, whose driver is
+nearest to the pin. Each gate is named as synthesis names it in the patched
+RTL. The gates are placed in free sites next to the clock pins, with every
+other cell locked, and only the nets whose pins changed are routed again,
+before fill goes back in. One gated bank serves both clocks, and is
+judged at 833.3 ps and at 800 ps. The tops keep their released layouts,
+the frozen top at 1.20 GHz and ECO round 3 at 1.25 GHz, and place the gated
+bank's abstract, timing views and GDS. The top takes no ECO round of its
+own, so flat timing across both levels is run at both clocks to show that
+no top path depends on what moved.
+
+Power
+~~~~~
+
+With ``ren_in`` high on about 50% of the workload's cycles and ``wen_in``
+on about 48%, about half of each macro's 6.6 mW should go. The estimate
+for the 1.20 GHz bank is about 18 mW against 24.6 mW, and at the top eight
+times that saving. The macro model is abstract: its Liberty charges every
+clock edge in full, while a compiled SRAM gates much of its own clocking
+with its enables, so the saving on real memories would be smaller. Every
+figure of this saving is an estimate on that model.
