@@ -117,50 +117,77 @@ check-top:
 
 ## sign-off
 
-# The project's own checks on the routed layouts of both revisions: the
-# frozen levels, and the top's last ECO round with the frozen bank. Each
-# stage's output is in build/runs/checks_STAGE.log.
+# Each release signs off its two bins: a bank and a top at 1.20 GHz and at
+# 1.25 GHz. Release 1.1 is the frozen layouts and the top's ECO rounds;
+# release 1.2 is the gated bank in the released tops (flow/gated.mk).
+# RELEASES selects which are run; both by default.
+RELEASES ?= 1.1 1.2
+SIGNOFF_BANKS_1.1 := rob_bank rob_bank_1250
+SIGNOFF_TOPS_1.1 := rob_top rob_top_1250
+SIGNOFF_BANKS_1.2 := rob_bank_gated rob_bank_gated_1250
+SIGNOFF_TOPS_1.2 := rob_top_gated rob_top_gated_1250
+
+# The project's own checks on the routed layouts of each release, one stage
+# a bin: the frozen levels, the top's last ECO round with the frozen bank,
+# and the gated bank in each released top. Release 1.2 adds the clock and
+# view comparison with release 1.1, the register-file port clock check on
+# both benches, and the proof that the patched RTL equals the frozen one.
+# Each stage's output is in build/runs/checks_STAGE.log.
 SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report
-SIGNOFF_CHECK_STAGES := final eco$(ECO_LAST_ROUND)
+SIGNOFF_CHECK_STAGES_1.1 := final eco$(ECO_LAST_ROUND)
+SIGNOFF_CHECK_STAGES_1.2 := gated gated1250
+SIGNOFF_CHECKS_gated := gate-clocks macro-clocks macro-clocks-top equiv-gated equiv-patch
 
-# The two banks run side by side, then the two tops one after the other,
-# since a top's run takes about 24 GB. A top runs only once its bank has
-# passed, since its levels check reads the bank's report. A run's output
-# is in build/runs/NAME.log. A verdict of OPEN (all that failed is listed
-# in signoff/pending) passes here, and FAIL does not; with the release bars
-# nothing may be open. Each run has a fixed number of cores.
-SIGNOFF_CORES_rob_bank := 7
-SIGNOFF_CORES_rob_top := 14
+# The two banks of a release run side by side, then its two tops one after
+# the other, since a top's run takes about 24 GB. A top runs only once its
+# bank has passed, since its levels check reads the bank's report. A run's
+# output is in build/runs/NAME.log. A verdict of OPEN (all that failed is
+# listed in signoff/pending) passes here, and FAIL does not; with the
+# release bars nothing may be open. Each run has a fixed number of cores.
+# The hand-off sets are then assembled again, so that each carries its
+# run's verdict.
+SIGNOFF_CORES_bank := 7
+SIGNOFF_CORES_top := 14
 
-# $(call signoff_one,LEVEL,NAME,OPTIONS)
+# $(call signoff_one,KIND,NAME,OPTIONS)
 signoff_one = signoff run signoff/$(2).toml -j $(SIGNOFF_CORES_$(1)) $(3) > build/runs/$(2).log 2>&1
+
+# $(call signoff_release,RELEASE,OPTIONS)
+define signoff_release
+$(foreach stage,$(SIGNOFF_CHECK_STAGES_$(1)),\
+  echo "release $(1): project checks, CHECK_STAGE=$(stage)"; \
+  $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_$(stage)) CHECK_STAGE=$(stage) \
+    > build/runs/checks_$(stage).log 2>&1 \
+    || { echo "project checks FAILED at CHECK_STAGE=$(stage) (build/runs/checks_$(stage).log)"; status=1; };) \
+set -- $(SIGNOFF_TOPS_$(1)); \
+echo "release $(1): signoff run $(SIGNOFF_BANKS_$(1)) $(2)"; \
+( $(call signoff_one,bank,$(word 1,$(SIGNOFF_BANKS_$(1))),$(2)) ) & first=$$!; \
+( $(call signoff_one,bank,$(word 2,$(SIGNOFF_BANKS_$(1))),$(2)) ) & second=$$!; \
+tops=""; \
+if wait $$first; then tops="$$1"; else status=1; fi; \
+if wait $$second; then tops="$$tops $$2"; else status=1; fi; \
+for top in $$tops; do \
+  echo "release $(1): signoff run $$top $(2)"; \
+  signoff run signoff/$$top.toml -j $(SIGNOFF_CORES_top) $(2) > build/runs/$$top.log 2>&1 || status=1; \
+done;
+endef
 
 # $(call signoff_all,OPTIONS)
 define signoff_all
 @mkdir -p build/runs; status=0; \
-for stage in $(SIGNOFF_CHECK_STAGES); do \
-  echo "project checks, CHECK_STAGE=$$stage"; \
-  $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) CHECK_STAGE=$$stage > build/runs/checks_$$stage.log 2>&1 \
-    || { echo "project checks FAILED at CHECK_STAGE=$$stage (build/runs/checks_$$stage.log)"; status=1; }; \
-done; \
-echo "signoff run rob_bank and rob_bank_1250 $(1)"; \
-( $(call signoff_one,rob_bank,rob_bank,$(1)) ) & bank=$$!; \
-( $(call signoff_one,rob_bank,rob_bank_1250,$(1)) ) & bank_1250=$$!; \
-top=1; top_1250=1; \
-wait $$bank || { status=1; top=0; }; \
-wait $$bank_1250 || { status=1; top_1250=0; }; \
-if [ $$top = 1 ]; then echo "signoff run rob_top $(1)"; $(call signoff_one,rob_top,rob_top,$(1)) || status=1; fi; \
-if [ $$top_1250 = 1 ]; then echo "signoff run rob_top_1250 $(1)"; $(call signoff_one,rob_top,rob_top_1250,$(1)) || status=1; fi; \
-for name in rob_bank rob_top rob_bank_1250 rob_top_1250; do \
+$(foreach release,$(RELEASES),$(call signoff_release,$(release),$(1))) \
+$(MAKE) --no-print-directory handoff > build/runs/handoff.log 2>&1 \
+  || { echo "hand-off sets FAILED (build/runs/handoff.log)"; status=1; }; \
+for name in $(foreach release,$(RELEASES),$(SIGNOFF_BANKS_$(release)) $(SIGNOFF_TOPS_$(release))); do \
   echo "$$name: $$(tail -1 build/runs/$$name.log 2>/dev/null || echo not run)"; done; \
 exit $$status
 endef
 
-signoff: all eco
+signoff: all eco gated
 	$(call signoff_all,)
 
 # The same runs with the release bars
-release: all eco
+release: all eco gated
 	$(call signoff_all,--release)
 
 ci: check synth early $(CI_GOALS)

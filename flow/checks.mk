@@ -44,6 +44,28 @@ CHECK_CLOCKS ?= propagated
 export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
 endif
 
+# CHECK_STAGE=gated and gated1250 take release 1.2: the gated bank in the
+# released top of each bin, at that bin's clock (flow/gated.mk). The
+# paths are written out, since rules below read them before flow/gated.mk
+# and flow/eco.mk are included. The released 1.25 GHz top is ECO round 3.
+ifneq ($(filter gated gated1250,$(CHECK_STAGE)),)
+CHECK_DEF_rob_bank ?= build/rob_bank/gated/final.def
+CHECK_SPEF_rob_bank ?= build/rob_bank/gated/rob_bank.spef
+CHECK_PARASITICS ?= extracted
+CHECK_CLOCKS ?= propagated
+endif
+ifeq ($(CHECK_STAGE),gated)
+CHECK_DEF_rob_top ?= build/rob_top/final.def
+CHECK_SPEF_rob_top ?= build/rob_top/flow/results/asap7/rob_top/base/6_final.spef
+CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) build/rob_bank/gated/rob_bank.lef
+endif
+ifeq ($(CHECK_STAGE),gated1250)
+CHECK_DEF_rob_top ?= build/rob_top/eco3/final.def
+CHECK_SPEF_rob_top ?= build/rob_top/eco3/rob_top.spef
+CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) build/rob_bank/gated/rev1250/rob_bank.lef
+export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
+endif
+
 CHECK_DEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE).def
 CHECK_DEF_rob_top ?= build/rob_top/$(CHECK_STAGE).def
 CHECK_NETLIST_rob_bank ?= $(CHECK_WORK)/rob_bank.v

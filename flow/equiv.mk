@@ -4,3 +4,7 @@
 include tools/equiv.mk
 
 CI_GOALS += equiv-bank equiv-top equiv-case
+
+# Release 1.2: the gated bank's ECO netlist against the patched RTL, and the
+# patched RTL against release 1.1's, each with its bad input
+CI_GOALS += equiv-gated equiv-gated-case equiv-patch equiv-patch-case

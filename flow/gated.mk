@@ -18,7 +18,7 @@ GATED_TOP := build/rob_top/gated
 GATED_TOP_1250 := build/rob_top/gated1250
 
 gated: $(GATED_BANK)/rob_bank_SS.lib $(GATED_BANK_1250)/rob_bank_SS.lib \
-  $(GATED_TOP)/final.gds $(GATED_TOP_1250)/final.gds build/rob_bank_gated/synth.v
+  $(GATED_TOP)/rob_top_SS.lib $(GATED_TOP_1250)/rob_top_SS.lib build/rob_bank_gated/synth.v
 
 
 ## patched RTL
@@ -90,9 +90,13 @@ endef
 
 gate-bank: $(GATED_BANK)/final.gds
 
+# The stage's stamp holds its settings and the hash of its start and
+# scripts, so that an edit elsewhere in this file does not run it again
 $(GATED_BANK)/stamp: FORCE $(GATE_START)/5_route.odb
-	$(call layout_stamp,$(GATE_START)/5_route.odb $(GATE_START)/5_route.spef flow/eco/gate.tcl \
-	  flow/gated.mk $(BANK_SETTINGS))
+	@mkdir -p $(@D)
+	@{ $(LAYOUT_VERSION); echo '$(GATE_SETTINGS)'; \
+	  sha256sum $(GATE_START)/5_route.odb $(GATE_START)/5_route.spef flow/eco/gate.tcl $(BANK_SETTINGS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GATED_BANK)/final.gds: $(GATED_BANK)/stamp
 	rm -rf $(GATE_RESULTS)
@@ -145,20 +149,116 @@ $(GATED_BANK_1250)/rob_bank_SS.lib: $(GATED_BANK)/views.stamp
 
 # Each bin's released top layout is streamed again with the gated bank's
 # abstract and GDS: its own DEF, netlist and wires are release 1.1's.
-# $(call gated_top_gds,VARIANT,START,BANK_VIEWS,OUT)
+# $(call gated_top_gds,VARIANT,START,BANK_VIEWS,OUT,ENVIRONMENT)
+# The top's own views are written again with the gated bank's views, one
+# corner a session, since scan ports pass straight to the banks' pins.
 define gated_top_gds
 rm -rf $(call layout_work,rob_top)/results/asap7/rob_top/$(1)
-mkdir -p $(call layout_work,rob_top)/results/asap7/rob_top/$(1) $(4)
-cp $(2)/6_final.def $(2)/6_final.odb $(call layout_work,rob_top)/results/asap7/rob_top/$(1)/
-$(call gated_flow,rob_top,$(1),do-gds,BANK_VIEWS=$(CURDIR)/$(3))
+mkdir -p $(call layout_work,rob_top)/results/asap7/rob_top/$(1) $(call layout_work,rob_top)/logs/asap7/rob_top/$(1) $(4)
+cp $(2)/6_final.def $(2)/6_final.odb $(2)/6_final.spef $(call layout_work,rob_top)/results/asap7/rob_top/$(1)/
+$(5) $(call gated_flow,rob_top,$(1),do-gds,BANK_VIEWS=$(CURDIR)/$(3))
+$(5) $(call gated_top_view,$(1),FF,BC,$(3),$(4),)
+$(5) $(call gated_top_view,$(1),TT,TC,$(3),$(4),)
+$(5) $(call gated_top_view,$(1),SS,WC,$(3),$(4),VIEW_LEF=$(CURDIR)/$(4)/rob_top.lef)
 cp $(call layout_work,rob_top)/results/asap7/rob_top/$(1)/6_final.gds $(4)/final.gds
+endef
+
+# $(call gated_top_view,VARIANT,CORNER,FLOW_CORNER,BANK_VIEWS,OUT,SETTINGS)
+define gated_top_view
+$(call gated_flow,rob_top,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+  CORNER=$(3) VIEW_CORNER=$(2) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(call layout_work,rob_top)/results/asap7/rob_top/$(1)/6_final.odb \
+  VIEW_SPEF=$(call layout_work,rob_top)/results/asap7/rob_top/$(1)/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/$(5)/rob_top_$(2).lib $(6),BANK_VIEWS=$(CURDIR)/$(4) ADDITIONAL_LIBS=$(CURDIR)/$(4)/rob_bank_$(2).lib)
 endef
 
 gds-gated: $(GATED_TOP)/final.gds $(GATED_TOP_1250)/final.gds
 
 $(GATED_TOP)/final.gds: $(GATED_BANK)/rob_bank_SS.lib build/rob_top/final.gds
-	$(call gated_top_gds,gated,$(TOP_RESULTS),$(GATED_BANK),$(GATED_TOP))
+	$(call gated_top_gds,gated,$(TOP_RESULTS),$(GATED_BANK),$(GATED_TOP),)
 
+# The views are written in the same recipe as the GDS
+$(GATED_TOP)/rob_top_SS.lib: $(GATED_TOP)/final.gds ;
+$(GATED_TOP_1250)/rob_top_SS.lib: $(GATED_TOP_1250)/final.gds ;
+
+GATED_TOP_1250_START = $(call layout_work,rob_top)/results/asap7/rob_top/eco$(ECO_LAST_ROUND)
 $(GATED_TOP_1250)/final.gds: $(GATED_BANK_1250)/rob_bank_SS.lib build/rob_top/eco$(ECO_LAST_ROUND)/final.gds
-	$(call gated_top_gds,gated1250,$(call layout_work,rob_top)/results/asap7/rob_top/eco$(ECO_LAST_ROUND),\
-	  $(GATED_BANK_1250),$(GATED_TOP_1250))
+	$(call gated_top_gds,gated1250,$(GATED_TOP_1250_START),$(GATED_BANK_1250),$(GATED_TOP_1250),CORE_PERIOD_PS=$(ECO_PERIOD_PS))
+
+
+## clocks and views against release 1.1
+
+# Register clock arrivals of the gated bank stay within 1 ps of release
+# 1.1's at SS and FF, and each macro clock pin within 15 ps at FF, where the
+# macros' write port has the least hold. The bank's port timing views of
+# both bins stay within 1 ps, arc by arc; the clock pin's own arcs (tree
+# paths and pulse width) follow the macros' later clock and are listed.
+GATE_CHECK_WORK := build/checks/gated
+GATE_REGISTER_LIMIT_PS := 1
+GATE_MACRO_LIMIT_PS := 15
+
+# $(call gate_arrivals,VARIANT,CORNER): arrivals of a routed bank variant
+define gate_arrivals
+ARRIVAL_LIBS="$(call check_libs,$(2))" ARRIVAL_DB=$(call layout_work,rob_bank)/results/asap7/rob_bank/$(1)/6_final.odb \
+  ARRIVAL_SPEF=$(call layout_work,rob_bank)/results/asap7/rob_bank/$(1)/6_final.spef \
+  ARRIVAL_SDC=constraints/rob_bank.sdc SIGNOFF_MODE=func ARRIVAL_CORNER=$(2) \
+  ARRIVAL_OUT=$(GATE_CHECK_WORK)/arrivals_$(1)_$(2).tsv \
+  $(CHECK_TIMER) scripts/clock_arrivals.tcl > $(GATE_CHECK_WORK)/arrivals_$(1)_$(2).log 2>&1 \
+  || { tail -3 $(GATE_CHECK_WORK)/arrivals_$(1)_$(2).log; status=1; }
+endef
+
+# $(call gate_views,RELEASE,GATED,LABEL)
+gate_views = python3 scripts/compare_views.py $(1) $(2) --limit-ps $(GATE_REGISTER_LIMIT_PS) --label "$(3)" \
+  --clock-pins clk || status=1
+
+.PHONY: gate-clocks gate-clocks-case
+gate-clocks: $(GATED_BANK)/rob_bank_SS.lib $(GATED_BANK_1250)/rob_bank_SS.lib build/rob_bank/rob_bank_SS.lib \
+    $(BANK_1250)/rob_bank_SS.lib
+	@mkdir -p $(GATE_CHECK_WORK); status=0; \
+	$(foreach corner,SS FF,\
+	  $(call gate_arrivals,base,$(corner)); \
+	  $(call gate_arrivals,$(GATE_VARIANT),$(corner)); \
+	  python3 scripts/compare_clocks.py $(GATE_CHECK_WORK)/arrivals_base_$(corner).tsv \
+	    $(GATE_CHECK_WORK)/arrivals_$(GATE_VARIANT)_$(corner).tsv --label "bank $(corner)" \
+	    --register-limit-ps $(GATE_REGISTER_LIMIT_PS) \
+	    $(if $(filter FF,$(corner)),--macro-limit-ps $(GATE_MACRO_LIMIT_PS)) || status=1;) \
+	$(foreach corner,SS TT FF,\
+	  $(call gate_views,build/rob_bank/rob_bank_$(corner).lib,$(GATED_BANK)/rob_bank_$(corner).lib,1.20 GHz $(corner)); \
+	  $(call gate_views,$(BANK_1250)/rob_bank_$(corner).lib,$(GATED_BANK_1250)/rob_bank_$(corner).lib,1.25 GHz $(corner));) \
+	exit $$status
+
+# Each comparison must fail on a copy with one register's clock 2 ps later,
+# and on a view with one port arc 2 ps slower
+gate-clocks-case: gate-clocks
+	@mkdir -p build/checks/cases; status=0; \
+	echo "case: one register clock of the gated bank 2 ps later"; \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "register" && !moved { $$3 += 2; moved = 1 } { print }' \
+	  $(GATE_CHECK_WORK)/arrivals_$(GATE_VARIANT)_FF.tsv > build/checks/cases/arrivals_moved_FF.tsv; \
+	python3 scripts/compare_clocks.py $(GATE_CHECK_WORK)/arrivals_base_FF.tsv build/checks/cases/arrivals_moved_FF.tsv \
+	  --label "case FF" --register-limit-ps $(GATE_REGISTER_LIMIT_PS) > build/checks/cases/arrivals_moved.log \
+	  && { echo "case: compare_clocks PASSED a bad input"; status=1; }; \
+	echo "case: rst_n's first timing table of the gated bank's SS view 2 ps larger"; \
+	python3 tests/cases/view_shift.py $(GATED_BANK)/rob_bank_SS.lib build/checks/cases/rob_bank_shifted_SS.lib rst_n 2; \
+	python3 scripts/compare_views.py build/rob_bank/rob_bank_SS.lib build/checks/cases/rob_bank_shifted_SS.lib \
+	  --limit-ps $(GATE_REGISTER_LIMIT_PS) --label "case SS" --clock-pins clk > build/checks/cases/view_shifted.log \
+	  && { echo "case: compare_views PASSED a bad input"; status=1; }; \
+	exit $$status
+
+
+## continuous integration
+
+# The patched copy, the new configurations' lock, design and bench, the
+# ECO stage after the routed bank, and the port clock check with its case
+.PHONY: check-gated
+CI_GOALS += eco-rtl synth-gated check-gated gate-bank macro-clocks macro-clocks-case
+
+# Each partial run has a folder of its own, so that it leaves the full
+# run's reports in place
+check-gated: $(GATED_RTL)/patched
+	@mkdir -p build/runs; status=0; \
+	for name in rob_bank_gated rob_bank_gated_1250 rob_top_gated rob_top_gated_1250; do \
+	  signoff run signoff/$$name.toml --only lock,design,bench --out build/checks/signoff/$$name \
+	    > build/runs/check_$$name.log 2>&1 || status=1; \
+	  echo "$$name: $$(tail -1 build/runs/check_$$name.log)"; \
+	done; \
+	exit $$status

@@ -3,13 +3,15 @@
 # The 1.20 GHz sets come from the frozen layouts. At 1.25 GHz the bank's set
 # is the frozen bank with its views and constraints at 800 ps, and the top's
 # comes from its last ECO round, whose views are made by the router
-# (tools/eco.mk).
+# (tools/eco.mk). Release 1.2's sets, in build/handoff/release-1.2, carry
+# the gated bank (flow/gated.mk). make signoff and make release assemble
+# every set again after their runs, so that each carries its verdict.
 
 .PHONY: handoff handoff-bank handoff-top handoff-bank-1250 handoff-top-1250
 
 LAYOUT_GOALS += handoff-bank handoff-top
 
-handoff: handoff-bank handoff-top handoff-bank-1250 handoff-top-1250
+handoff: handoff-bank handoff-top handoff-bank-1250 handoff-top-1250 handoff-gated
 
 
 ## generated parts of a set
@@ -48,7 +50,7 @@ handoff_files = $(call handoff_parts,$(1),$(2)) $(1)/$(2)_TT.lib $(1)/$(2)_FF.li
 
 ## assembly
 
-handoff_label = $(if $(filter 1200,$(1)),1.20,1.25) GHz
+handoff_label = $(if $(findstring 1200,$(1)),1.20,1.25) GHz$(if $(findstring release-1.2,$(1)), of release 1.2)
 
 # $(call handoff_set,LEVEL,REVISION,FILES,GDS,DEF,NETLIST,SPEF): a fresh set
 define handoff_set
@@ -150,3 +152,73 @@ $(BANK_1250)/rob_bank_scan.txt: build/rob_bank/rob_bank_scan.txt
 
 $(TOP_ROUND)/rob_top_scan.txt: $(TOP_ROUND)/final.gds $(BANK_1250)/rob_bank_scan.txt scripts/scan_chains.tcl
 	$(call handoff_scan,$(TOP_ROUND)/final.def,$(BANK_1250)/rob_bank.lef,rob_bank=$(BANK_1250)/rob_bank_scan.txt)
+
+
+## release 1.2
+
+.PHONY: handoff-gated handoff-bank-gated handoff-top-gated handoff-bank-gated-1250 handoff-top-gated-1250
+
+handoff-gated: handoff-bank-gated handoff-top-gated handoff-bank-gated-1250 handoff-top-gated-1250
+
+GATED_HANDOFF := release-1.2
+GATED_BANK_SPEF = $(GATED_BANK)/rob_bank.spef
+
+# $(call handoff_gate,SET): the ECO stage's record and scripts
+define handoff_gate
+mkdir -p $(1)/eco
+cp $(GATED_BANK)/eco_gate.txt $(1)/eco/gate_report.txt
+cp --parents eco/macro_clock_gates.patch flow/eco/gate.tcl flow/gated.mk $(1)/eco/
+endef
+
+handoff-bank-gated: $(call handoff_parts,$(GATED_BANK),rob_bank)
+	$(call handoff_set,rob_bank,$(GATED_HANDOFF)/1200,$(call handoff_files,$(GATED_BANK),rob_bank),$(GATED_BANK)/final.gds,\
+	  $(GATED_BANK)/final.def,$(GATED_BANK)/rob_bank.v,$(GATED_BANK_SPEF))
+	$(call handoff_gate,build/handoff/$(GATED_HANDOFF)/1200/rob_bank)
+	$(call handoff_close,rob_bank,$(GATED_HANDOFF)/1200,rob_bank_gated,the gated bank ($(GATED_BANK)),$(GATED_BANK)/final.gds $(GATED_BANK)/final.def)
+
+handoff-bank-gated-1250: $(call handoff_parts,$(GATED_BANK_1250),rob_bank)
+	$(call handoff_set,rob_bank,$(GATED_HANDOFF)/1250,$(call handoff_files,$(GATED_BANK_1250),rob_bank),$(GATED_BANK)/final.gds,\
+	  $(GATED_BANK)/final.def,$(GATED_BANK)/rob_bank.v,$(GATED_BANK_SPEF))
+	$(call handoff_gate,build/handoff/$(GATED_HANDOFF)/1250/rob_bank)
+	$(call handoff_close,rob_bank,$(GATED_HANDOFF)/1250,rob_bank_gated_1250,the gated bank with its views at 800 ps,$(GATED_BANK)/final.gds $(GATED_BANK)/final.def)
+
+handoff-top-gated: $(call handoff_parts,$(GATED_TOP),rob_top)
+	$(call handoff_set,rob_top,$(GATED_HANDOFF)/1200,$(call handoff_files,$(GATED_TOP),rob_top),$(GATED_TOP)/final.gds,\
+	  build/rob_top/final.def,build/rob_top/flow/results/asap7/rob_top/base/6_final.v,$(call handoff_spef,rob_top))
+	$(call handoff_close,rob_top,$(GATED_HANDOFF)/1200,rob_top_gated,the frozen top layout with the gated bank,$(GATED_TOP)/final.gds build/rob_top/final.def)
+
+handoff-top-gated-1250: $(call handoff_parts,$(GATED_TOP_1250),rob_top)
+	$(call handoff_set,rob_top,$(GATED_HANDOFF)/1250,$(call handoff_files,$(GATED_TOP_1250),rob_top),$(GATED_TOP_1250)/final.gds,\
+	  $(TOP_ROUND)/final.def,$(TOP_ROUND)/rob_top.v,$(TOP_ROUND)/rob_top.spef)
+	$(call handoff_eco,rob_top,build/handoff/$(GATED_HANDOFF)/1250/rob_top)
+	$(call handoff_close,rob_top,$(GATED_HANDOFF)/1250,rob_top_gated_1250,ECO round $(HANDOFF_ROUND) with the gated bank,$(GATED_TOP_1250)/final.gds $(TOP_ROUND)/final.def)
+
+$(GATED_BANK)/rob_bank_func.sdc $(GATED_BANK)/rob_bank_shift.sdc: $(GATED_BANK)/rob_bank_%.sdc: \
+    $(GATED_BANK)/rob_bank_SS.lib constraints/rob_bank.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_bank,$*,$(GATED_BANK)/final.def,$(GATED_BANK_SPEF),,$(REGFILE_LEF),)
+
+$(GATED_BANK_1250)/rob_bank_func.sdc $(GATED_BANK_1250)/rob_bank_shift.sdc: $(GATED_BANK_1250)/rob_bank_%.sdc: \
+    $(GATED_BANK_1250)/rob_bank_SS.lib constraints/rob_bank.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_bank,$*,$(GATED_BANK)/final.def,$(GATED_BANK_SPEF),$(ECO_PERIOD_PS),$(REGFILE_LEF),)
+
+$(GATED_TOP)/rob_top_func.sdc $(GATED_TOP)/rob_top_shift.sdc: $(GATED_TOP)/rob_top_%.sdc: \
+    $(GATED_TOP)/final.gds constraints/rob_top.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_top,$*,build/rob_top/final.def,$(call handoff_spef,rob_top),,\
+	  $(GATED_BANK)/rob_bank.lef,$(GATED_BANK)/rob_bank_)
+
+$(GATED_TOP_1250)/rob_top_func.sdc $(GATED_TOP_1250)/rob_top_shift.sdc: $(GATED_TOP_1250)/rob_top_%.sdc: \
+    $(GATED_TOP_1250)/final.gds constraints/rob_top.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_top,$*,$(TOP_ROUND)/final.def,$(TOP_ROUND)/rob_top.spef,$(ECO_PERIOD_PS),\
+	  $(GATED_BANK_1250)/rob_bank.lef,$(GATED_BANK_1250)/rob_bank_)
+
+$(GATED_BANK)/rob_bank_scan.txt: $(GATED_BANK)/final.gds scripts/scan_chains.tcl
+	$(call handoff_scan,$(GATED_BANK)/final.def,$(REGFILE_LEF),)
+
+$(GATED_BANK_1250)/rob_bank_scan.txt: $(GATED_BANK)/rob_bank_scan.txt
+	cp $< $@
+
+$(GATED_TOP)/rob_top_scan.txt: $(GATED_TOP)/final.gds $(GATED_BANK)/rob_bank_scan.txt scripts/scan_chains.tcl
+	$(call handoff_scan,build/rob_top/final.def,$(GATED_BANK)/rob_bank.lef,rob_bank=$(GATED_BANK)/rob_bank_scan.txt)
+
+$(GATED_TOP_1250)/rob_top_scan.txt: $(GATED_TOP_1250)/final.gds $(GATED_BANK_1250)/rob_bank_scan.txt scripts/scan_chains.tcl
+	$(call handoff_scan,$(TOP_ROUND)/final.def,$(GATED_BANK_1250)/rob_bank.lef,rob_bank=$(GATED_BANK_1250)/rob_bank_scan.txt)

@@ -95,6 +95,36 @@ foreach clock { clk ring_clk } {
     report [expr { abs($offset) <= $::env(CLOCK_BANK_SKEW_PS) }] \
       [format "clk: bank registers %.1f ps from the top's on average, budget %s ps" $offset $::env(CLOCK_BANK_SKEW_PS)]
 
+    ## register-file clock pins
+
+    # The register files are sinks of each bank's tree, behind a clock gate
+    # of their own in release 1.2 or on a leaf buffer before it. Each clock
+    # pin must be reached, and is listed with its distance from the bank
+    # registers' mean.
+    set macro_pins {}
+    foreach cell [get_cells -hierarchical -quiet -filter "is_memory == 1"] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+        lappend macro_pins $pin
+      }
+    }
+    lassign [stats $bank_latency] bank_count low bank_mean high
+    set unreached 0
+    set macro_latency {}
+    foreach pin $macro_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        incr unreached
+        continue
+      }
+      lappend macro_latency $arrival
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      puts [format "clock_report: %s clk: %s at %.1f ps, %+.1f ps from the bank registers' mean, driven by %s" \
+        $corner [get_full_name $pin] $arrival [expr { $arrival - $bank_mean }] [get_property $driver ref_name]]
+    }
+    lassign [stats $macro_latency] macro_count low mean high
+    report [expr { $macro_count > 0 && $unreached == 0 }] \
+      [format "clk: %d register-file clock pins reached, %d not, at %.1f to %.1f ps" $macro_count $unreached $low $high]
+
     ## bank interfaces
 
     # For each bank and port group, the top's registers at one end and the
