@@ -148,6 +148,14 @@ registers, each opened while it holds a valid entry.
 Register-file port clocks (release 1.2)
 ---------------------------------------
 
+This section is the plan of release 1.2's one change, a functional ECO.
+The late change of the 1.25 GHz revision froze the function, floorplan,
+pins, macros and clock tree, and release 1.1's two revisions stay as they
+are. Release 1.2 is the next stepping of both bins and departs from that
+freeze in one place only: four clock gates in each bank, on the macros'
+clock pins, and the nets that they change. The RTL change is the wrapper
+below, the tops are not touched, and every other figure stays as released.
+
 Up to release 1.1 each bank's two register files take the core clock
 directly on ``rclk`` and ``wclk``. Each macro has one clock buffer of its
 own (``BUFx12f_ASAP7_75t_L``, a copy of the nearest leaf buffer of the
@@ -217,6 +225,11 @@ no top path depends on what moved.
 
 Power
 ~~~~~
+
+Each bank's power is judged by the bank's own sign-off runs at each clock.
+The gated tops take each bank instance's power from the gated bank's run at
+that clock, through the run's report, and not from a figure typed into the
+configuration as release 1.1's top did (24.6 mW a bank).
 
 With ``ren_in`` high on about 50% of the workload's cycles and ``wen_in``
 on about 48%, about half of each macro's 6.6 mW should go. The estimate

@@ -252,6 +252,101 @@ names the runs only. Their results are kept with the runs.
        several cycles, as required. A pulse under the minimum is outside
        the contract and fails on the RTL.
 
+Release 1.2 port clock gates
+----------------------------
+
+Release 1.2's plan (the register-file port clocks in Clocks, resets and
+test) was reviewed by one reviewer who had no part in it and had the
+specification's targets and the plan, while the ECO stage was being
+written. The reviewer worked the function, timing, power and placement
+cases through it on the released layout and found two faults (G1, G2),
+both in what the plan wrote down. Rows G3 to G8 are the cases that the
+plan had to answer before it was written, each with the run that shows it
+answered. The ECO's own figures are in the run record of the gated bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - G1
+     - The plan changed the clock tree and the RTL of both bins without
+       saying that the late change had frozen both. The Units document
+       still gave ``rob_sram_64x64`` one clock and said that the 1.25 GHz
+       revision may not change the RTL.
+     - minor
+     - The plan states the exception and its scope (four gates a bank and
+       the nets they change), and the Units document gives the gated
+       wrapper.
+     - The ``[frozen]`` tables of ``rob_bank_gated`` and
+       ``rob_bank_gated_1250`` (pins, pin order, outline and placement
+       kept), and of ``rob_top_gated`` and ``rob_top_gated_1250`` (all
+       kept).
+   * - G2
+     - Release 1.1's top configuration types 24.6 mW for each bank, so a
+       copy of it reads 226.7 mW whatever the gated bank saves, above the
+       181.3 mW goal.
+     - minor
+     - The gated tops take each bank's power from the gated bank's own run
+       at that clock, through the run's report. The plan says so.
+     - ``rob_top_gated`` and ``rob_top_gated_1250`` power figures.
+   * - G3
+     - The wrapper's ``ICGx1`` driving a 25 fF macro clock pin slews to
+       385 ps at SS, past the library's 320 ps limit.
+     - serious
+     - The layout sizes the gates to ``ICGx8DC`` in LVT, 37 ps of slew at
+       SS.
+     - ``rob_bank_gated`` electrical check.
+   * - G4
+     - A later macro clock costs the write port's hold one for one, and
+       that hold has +27.4 ps at FF in release 1.1. ``ICGx4`` behind the
+       kept clock buffer put the macro clock 16 ps later at FF.
+     - serious
+     - ``ICGx8DC`` behind the kept buffer: 10 to 12 ps later at FF, within
+       the plan's 15 ps.
+     - ``make gate-clocks`` (15 ps at FF for each macro clock pin) and the
+       bank's slack check at both clocks.
+   * - G5
+     - A gate samples its enable against its own clock pin, one gate delay
+       before the macro pin, and the read enable comes through the
+       selection.
+     - serious
+     - None needed: the read enable has over 100 ps of setup at SS at
+       800 ps at the gate.
+     - ``rob_bank_gated_1250`` slack check (clock gating checks), and the
+       enable slack that ``make gate-clocks`` lists.
+   * - G6
+     - The 1.25 GHz top has used its three ECO rounds and has +1.9 ps of
+       flat hold, so any move of the bank's register clocks or port timing
+       reaches top paths that can no longer be repaired.
+     - serious
+     - The gates sit behind the macros' own buffers, so the register tree
+       keeps its loads. Register clocks stay within 1 ps of release 1.1,
+       and so do the port views, arc by arc.
+     - ``make gate-clocks`` (1 ps on both), and flat timing at
+       ``CHECK_STAGE=gated`` and ``gated1250``.
+   * - G7
+     - ``make signoff`` built the 1.20 GHz hand-off sets inside ``make
+       all``, before the runs, so their ``signoff.txt`` said that no run
+       was found.
+     - minor
+     - ``make signoff`` and ``make release`` assemble every set again after
+       the runs.
+     - ``signoff.txt`` of each set after the release run.
+   * - G8
+     - A stopped macro edge is harmless only if the macro does nothing on
+       an edge with its enable low, and holds the read word.
+     - serious
+     - The macro's model and timing view do both. The patched RTL is
+       proved equal to release 1.1's with the gates written in, at every
+       register and port and every macro pin.
+     - ``make equiv-patch``, and ``make macro-clocks`` (each macro clock
+       edge against an access, on both benches' workloads).
+
 Protocol models
 ---------------
 

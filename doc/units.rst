@@ -128,7 +128,9 @@ The logic in the loop for one entry is an AND of each other same-parity
 entry's eligible flag with one matrix bit, a 23-input OR, and the update of
 two flags. The grant also feeds the encoder of the SRAM read address, whose
 setup at the macro ends the longest branch of the loop. Both must fit one
-cycle at 800 ps, since the 1.25 GHz revision may not change the RTL.
+cycle at 800 ps, since the 1.25 GHz revision's timing ECO may not change
+the RTL. Release 1.2 changes only the register-file wrapper, by a
+functional ECO in both bins (see Clocks, resets and test).
 
 Top units
 ---------
@@ -374,7 +376,9 @@ Module                Contents
 ``rob_reset_sync``    two stages, asynchronous assertion, synchronous release
 ``rob_sync``          two-flop synchronizer for levels and handshakes
 ``rob_sram_64x64``    one ``fakeregfile_64x64`` macro, read and write on
-                      ``clk``
+                      ``clk`` up to release 1.1. From release 1.2 each port
+                      has its own ``rob_clock_gate``, enabled by ``ren`` or
+                      ``wen`` or by ``scan_en``.
 ====================  ========================================================
 
 The macro samples its read address at the clock edge and holds the word
