@@ -60,3 +60,23 @@ macro-clocks-case: $(MACRO_CLOCK_CELLS)
 	else \
 	  echo "case: macro-clocks did not fail on release 1.1, exit status $$status ($$log)"; exit 1; \
 	fi
+
+# The sign-off mutant run's one survivor in the gated bank holds a write
+# gate's enable at 1, which no port shows; this check must catch it
+MACRO_CLOCK_MUTANT := tests/cases/write_gate_enable_stuck.patch
+MACRO_CLOCK_MUTANT_WORK := $(MACRO_CLOCK_WORK)/mutant
+
+macro-clocks-case: macro-clocks-mutant
+.PHONY: macro-clocks-mutant
+macro-clocks-mutant: $(GATED_RTL)/patched $(MACRO_CLOCK_CELLS)
+	@rm -rf $(MACRO_CLOCK_MUTANT_WORK); mkdir -p $(MACRO_CLOCK_MUTANT_WORK)/rtl; \
+	cp $(GATED_BANK_RTL) $(MACRO_CLOCK_MUTANT_WORK)/rtl/; \
+	patch -s -d $(MACRO_CLOCK_MUTANT_WORK) -p1 -i $(CURDIR)/$(MACRO_CLOCK_MUTANT); \
+	echo "case: write gate enable held at 1 in the patched RTL"; \
+	$(call macro_clock_sim,rob_bank_tb,,$(addprefix $(MACRO_CLOCK_MUTANT_WORK)/rtl/,$(notdir $(GATED_BANK_RTL))) $(MACRO_CLOCK_BANK_BENCH),$(MACRO_CLOCK_MUTANT_WORK)/macro_clocks.log); \
+	log=$(MACRO_CLOCK_MUTANT_WORK)/macro_clocks.log; \
+	if [ $$status -ne 0 ] && grep -q '^BENCH PASS$$' $$log && grep -q '^macro_clocks: FAIL$$' $$log; then \
+	  echo "case: macro-clocks caught the held write gate enable ($$log)"; \
+	else \
+	  echo "case: macro-clocks did not catch the held write gate enable, exit status $$status ($$log)"; exit 1; \
+	fi
