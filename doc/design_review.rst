@@ -284,8 +284,8 @@ answered. The ECO's own figures are in the run record of the gated bank.
        wrapper.
      - The ``[frozen]`` tables of ``rob_bank_gated`` and
        ``rob_bank_gated_1250`` (pins, pin order, outline and placement
-       kept), and of ``rob_top_gated`` and ``rob_top_gated_1250`` (all
-       kept).
+       kept). ``rob_top_gated`` and ``rob_top_gated_1250`` judge the
+       released tops' DEF files themselves.
    * - G2
      - Release 1.1's top configuration types 24.6 mW for each bank, so a
        copy of it reads 226.7 mW whatever the gated bank saves, above the

@@ -13,6 +13,21 @@ Revision    ``clk``     Layout                          Sign-off configuration
                         top's last timing ECO round     ``rob_top_1250``
 ==========  ==========  ==============================  ========================
 
+Release 1.2 is the next stepping of both bins. It has the same ports,
+pins, floorplan and function, and each bank's register files have their
+port clocks gated by their enables, which saves power at the workload
+(Power below). Its tops are the released layouts above, with the gated
+bank placed in them:
+
+==========  ==========  ==============================  ===========================
+Revision    ``clk``     Layout                          Sign-off configuration
+==========  ==========  ==============================  ===========================
+1.20 GHz    833.3 ps    the gated bank; the frozen top  ``rob_bank_gated``,
+                                                        ``rob_top_gated``
+1.25 GHz    800 ps      the gated bank; the top's last  ``rob_bank_gated_1250``,
+                        timing ECO round                ``rob_top_gated_1250``
+==========  ==========  ==============================  ===========================
+
 These notes give what the core's integration must connect and guarantee. The
 ports themselves, and the cycle of every transfer, are in the Interfaces
 document. Sizes and the derivation of every budget are in the Floorplan
@@ -280,6 +295,31 @@ frozen bank) reads 25.5 mW and 1.29%, and ``rob_top_1250`` loads each bank with
 those 25.5 mW: 0.91% on VDD and 0.89% on VSS at 234.8 mW in all, 2.20%
 with the bank's own, within the specification's 3%.
 
+Release 1.2 power
+~~~~~~~~~~~~~~~~~
+
+The gated bank has one layout for both bins, with views written at each
+clock (``build/rob_bank/gated`` and ``build/rob_bank/gated/rev1250``). Its
+port views are within 1.0 ps of release 1.1's, arc by arc, so the tops
+time the same. The clock pin's own arcs differ: the latest tree path is
+11 ps longer at FF, because the register files' clocks now pass a gate,
+and the minimum low pulse 25 ps longer at SS. The power figures below are
+estimates, because the register file's model charges every clock edge in
+full, while a compiled SRAM gates much of its own clocking.
+
+=======================  ===========  ===========  ===========  ===========
+Figure                   1.20 GHz     1.20 GHz     1.25 GHz     1.25 GHz
+                         release 1.1  release 1.2  release 1.1  release 1.2
+=======================  ===========  ===========  ===========  ===========
+bank power               24.6 mW      18.0 mW      25.5 mW      18.6 mW
+bank static IR drop      1.25%        0.77%        1.29%        0.79%
+top power, banks in it   226.7 mW     TOP1200 mW   234.8 mW     TOP1250 mW
+=======================  ===========  ===========  ===========  ===========
+
+Each gated top takes every bank's power from the gated bank's own run at
+its clock. The bank figures are from the gated bank's sign-off runs of
+release 1.2, and release 1.1's from its release run.
+
 Hand-off sets
 -------------
 
@@ -290,7 +330,13 @@ and ``make handoff-bank-1250 handoff-top-1250`` the 1.25 GHz sets: the
 bank's from the frozen layout with its views and mode constraints written
 at 800 ps, the top's from its last ECO round (round 3), or from round N
 with ``HANDOFF_ROUND=N``. make runs the rounds up to it first, each a stage
-that reruns only when its inputs change.
+that reruns only when its inputs change. ``make handoff-gated`` builds
+release 1.2's four sets in ``build/handoff/release-1.2/1200`` and
+``1250``: the gated bank with its views at each clock, with the ECO
+stage's report, patch and scripts in ``eco/``, and the tops' released
+layouts streamed again with the gated bank and their views written with
+the gated bank's. ``make signoff`` and ``make release`` assemble every set
+again after their runs, so that each ``signoff.txt`` carries its run.
 
 =====================  =======================================================
 File                   Contents

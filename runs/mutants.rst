@@ -240,3 +240,20 @@ candidates selected before it. Pulses of 0.5 ns and longer, which span a
 rising edge, pass. The Interfaces document now requires each reset to be held for at least
 two rising edges of its clock (review finding T1). A shorter pulse is
 outside the contract, so the case is not in the bench.
+
+Release 1.2's gated bank
+------------------------
+
+On the patched RTL of release 1.2, the gated bank's sign-off run caught 29
+of 30 drawn mutants and every control mutant, at both clocks. The survivor,
+number 4, holds the odd register file's write gate enable at 1, so that the
+write port is clocked on every cycle again. The macro does nothing on an
+edge with ``wen_in`` low, so no port or register shows it, and the sign-off
+check neither proves it equivalent (the macro is cut out, and its clock pin
+is what changes) nor sets it aside (the register file's pin names are not a
+kit RAM's). The bank bench is locked and cannot see inside the bank, so the
+better test is the project's port clock check: ``make macro-clocks-mutant``
+applies the same change to the patched RTL, the bank bench passes it, and
+the check fails it at the first write edge without an access. The top's
+run keeps its one survivor, mutant 2 above, with the bank's RTL now the
+patched copy.

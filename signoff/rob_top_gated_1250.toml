@@ -49,12 +49,9 @@ model = ["sim/fakeregfile_64x64.v"]
 figure = "power_mw"
 max = 187.8
 
-# The top's own layout is release 1.1's ECO round, unchanged
-[frozen]
-start = "build/rob_top/eco$round/final.def"
-keep = ["netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the released 1.25 GHz top layout, with the gated bank placed in it"
-
+# The top's DEF is the released top's ECO round, the very file, so there
+# is no [frozen] table: the sign-off command refuses a start that is the
+# final layout itself. Only the bank's abstract, views and GDS are new.
 [files]
 synth = "build/rob_top/synth.v"
 def = "build/rob_top/eco$round/final.def"
