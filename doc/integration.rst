@@ -313,7 +313,7 @@ Figure                   1.20 GHz     1.20 GHz     1.25 GHz     1.25 GHz
 =======================  ===========  ===========  ===========  ===========
 bank power               24.6 mW      18.0 mW      25.5 mW      18.6 mW
 bank static IR drop      1.25%        0.77%        1.29%        0.79%
-top power, banks in it   226.7 mW     TOP1200 mW   234.8 mW     TOP1250 mW
+top power, banks in it   226.7 mW     173.9 mW     234.8 mW     TOP1250 mW
 =======================  ===========  ===========  ===========  ===========
 
 Each gated top takes every bank's power from the gated bank's own run at

@@ -142,7 +142,12 @@ $(GATED_BANK_1250)/rob_bank_SS.lib: $(GATED_BANK)/views.stamp
 	CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call gated_view,FF,BC,$(GATED_BANK_1250),)
 	CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call gated_view,TT,TC,$(GATED_BANK_1250),)
 	CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call gated_view,SS,WC,$(GATED_BANK_1250),VIEW_LEF=$(CURDIR)/$(GATED_BANK_1250)/rob_bank.lef)
-	cp $(GATED_BANK)/final.gds $(GATED_BANK_1250)/final.gds
+
+# The 1.25 GHz top's stream reads the bank's GDS from this folder, copied
+# again whenever the ECO stage writes it
+$(GATED_BANK_1250)/final.gds: $(GATED_BANK)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 
 ## tops with the gated bank
@@ -182,7 +187,7 @@ $(GATED_TOP)/rob_top_SS.lib: $(GATED_TOP)/final.gds ;
 $(GATED_TOP_1250)/rob_top_SS.lib: $(GATED_TOP_1250)/final.gds ;
 
 GATED_TOP_1250_START = $(call layout_work,rob_top)/results/asap7/rob_top/eco$(ECO_LAST_ROUND)
-$(GATED_TOP_1250)/final.gds: $(GATED_BANK_1250)/rob_bank_SS.lib build/rob_top/eco$(ECO_LAST_ROUND)/final.gds
+$(GATED_TOP_1250)/final.gds: $(GATED_BANK_1250)/rob_bank_SS.lib $(GATED_BANK_1250)/final.gds build/rob_top/eco$(ECO_LAST_ROUND)/final.gds
 	$(call gated_top_gds,gated1250,$(GATED_TOP_1250_START),$(GATED_BANK_1250),$(GATED_TOP_1250),CORE_PERIOD_PS=$(ECO_PERIOD_PS))
 
 

@@ -29,11 +29,12 @@ figure = "period_ns"
 max = 0.8
 
 # The gated bank as signed off at 800 ps, with views written at that clock;
-# each instance draws that run's power
+# each instance draws that run's power. Its GDS is the one file that both
+# gated bank runs judge, which the levels check asks for.
 [[macro]]
 name = "rob_bank"
 lef = "build/rob_bank/gated/rev1250/rob_bank.lef"
-gds = "build/rob_bank/gated/rev1250/final.gds"
+gds = "build/rob_bank/gated/final.gds"
 lib = { SS = "build/rob_bank/gated/rev1250/rob_bank_SS.lib", TT = "build/rob_bank/gated/rev1250/rob_bank_TT.lib", FF = "build/rob_bank/gated/rev1250/rob_bank_FF.lib" }
 report = "build/signoff/rob_bank_gated_1250/report.json"
 
