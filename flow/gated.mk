@@ -70,8 +70,9 @@ GATE_REPORTS = $(call layout_work,rob_bank)/reports/asap7/rob_bank/$(GATE_VARIAN
 GATE_PORTS := rclk ren_in u_read_gate read_clk wclk wen_in u_write_gate write_clk
 
 # Each gate drives one 25 fF clock pin. The wrapper's ICGx1 slews past the
-# library's limit into it at SS, so the layout takes a larger size of the
-# same cell, in the clock tree's threshold.
+# library's limit into it at SS, so the layout takes the kit's ICGx8DC, in
+# the clock tree's threshold: 18 ps into that load at FF against 30 ps for
+# ICGx4, which put the macro clocks more than 15 ps later (runs/release-1.2.rst).
 GATE_CELL := ICGx8DC_ASAP7_75t_L
 
 GATE_START := $(CURDIR)/build/rob_bank/flow/results/asap7/rob_bank/base
