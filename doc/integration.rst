@@ -313,12 +313,15 @@ Figure                   1.20 GHz     1.20 GHz     1.25 GHz     1.25 GHz
 =======================  ===========  ===========  ===========  ===========
 bank power               24.6 mW      18.0 mW      25.5 mW      18.6 mW
 bank static IR drop      1.25%        0.77%        1.29%        0.79%
-top power, banks in it   226.7 mW     173.9 mW     234.8 mW     TOP1250 mW
+top static IR drop, VDD  0.88%        0.65%        0.91%        0.67%
+top power, banks in it   226.7 mW     173.9 mW     234.8 mW     179.8 mW
 =======================  ===========  ===========  ===========  ===========
 
 Each gated top takes every bank's power from the gated bank's own run at
-its clock. The bank figures are from the gated bank's sign-off runs of
-release 1.2, and release 1.1's from its release run.
+its clock. Release 1.2's figures are from its sign-off runs
+(doc/release-1.2.rst), and release 1.1's from its release run. The
+drops of the two levels add to 1.42% at 1.20 GHz and 1.46% at 1.25 GHz,
+within the specification's 3%.
 
 Hand-off sets
 -------------
@@ -387,6 +390,9 @@ Not checked
   byte for byte those of the netlist freeze (commit 83941df) and of the
   top's ECO round 3. The tops' runs include ``levels`` and ``record``, and
   the 1.25 GHz top's its ``frozen`` check against the freeze.
+* Release 1.2's four configurations are signed off with the release bars
+  in a clean clone (doc/release-1.2.rst), where release 1.1's four passed
+  again. Its power figures are estimates on the register file's model.
 * Sign-off times the top with the bank's views as given and does not judge
   them against the bank's layout. The project's flat timing of both levels
   (every bank's own netlist and parasitics) is the cross-check: setup

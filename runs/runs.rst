@@ -60,6 +60,31 @@ release-1.1 (7)       f7286c3   rob_top   whole sign-off  +8.3     0.0       +8.
 release-1.1 (7)       f7286c3   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
                                 (800 ps)
 ci                    8154bd1   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+gate (8)              786666f   rob_bank  ECO stage       +62.2    0.0       +9.3   n/a       0      2,971
+gated (8)             189fa99   rob_bank  whole sign-off  +69.2    0.0       +9.2   n/a       0      2,971
+gated (8)             189fa99   rob_bank  whole sign-off  +35.9    0.0       +9.2   n/a       0      2,971
+                                (800 ps)
+flat-gated (8)        189fa99   both      flat STA        +7.7     0.0       +4.1   n/a       n/a    n/a
+flat-gated (8)        d102305   both      flat STA        +6.1     0.0       +2.0   n/a       n/a    n/a
+                                (800 ps)
+gated (8)             d102305   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
+gated (8)             6094b2b   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+                                (800 ps)
+ci                    6094b2b   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+gated (8)             f95d5f2   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+                                (800 ps)
+release-1.1 (9)       f95d5f2   rob_bank  whole sign-off  +69.4    0.0       +9.2   n/a       0      2,968
+release-1.1 (9)       f95d5f2   rob_bank  whole sign-off  +36.1    0.0       +9.2   n/a       0      2,968
+                                (800 ps)
+release-1.1 (9)       f95d5f2   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
+release-1.1 (9)       f95d5f2   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+                                (800 ps)
+release-1.2 (9)       9c679f9   rob_bank  whole sign-off  +69.2    0.0       +9.2   n/a       0      2,971
+release-1.2 (9)       9c679f9   rob_bank  whole sign-off  +35.9    0.0       +9.2   n/a       0      2,971
+                                (800 ps)
+release-1.2 (9)       9c679f9   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
+release-1.2 (9)       9c679f9   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
+                                (800 ps)
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -111,6 +136,24 @@ folder, 18 minutes beside the first minutes of that release run, and the
 row of 8154bd1 the same, 17 minutes beside nothing else: every check
 passed in both.
 
+(8) Release 1.2 in the working build (runs/release-1.2.rst): the ECO stage's
+own timing at 833.3 ps (``gate``), then the gated bank and tops. The first
+bank runs ended SIGNOFF FAIL on ``record`` alone and are not in the table;
+the rows are their runs again with ``--record``, SIGNOFF PASS. The 1.20 GHz
+gated top ended SIGNOFF FAIL on ``frozen`` alone, and the first 1.25 GHz
+one on ``levels`` alone (its power then left the banks out); both
+configurations were mended, and the last row is the 1.25 GHz top again,
+SIGNOFF PASS. The ``ci`` row of 6094b2b is a clean clone's ``.ci/run``
+with an empty home folder, 28 minutes beside a top's sign-off run: every
+check passed, release 1.2's included.
+
+(9) One clean clone with an empty build folder: ``make release
+RELEASES=1.1`` at f95d5f2, then ``make release RELEASES=1.2`` at 9c679f9
+in the same clone and build folder, every run with ``--release`` after the
+project's checks passed on its layouts (doc/release-1.2.rst). The last
+release 1.2 run stopped at its start on a full disk and was made again
+alone with the same command and options.
+
 Records
 -------
 
@@ -123,5 +166,7 @@ Records
   freeze and the netlist freeze
 * ``eco-1250.rst``: the three timing ECO rounds of the 1.25 GHz revision,
   flat timing of its rounds and its sign-off runs
+* ``release-1.2.rst``: release 1.2's ECO stage, its timing, power,
+  equivalence and tests, and its first sign-off runs
 * ``signoff.csv``: the figures that the sign-off command records with
   ``--record`` and compares in CI and releases (written by that command)
