@@ -85,6 +85,7 @@ release-1.2 (9)       9c679f9   rob_bank  whole sign-off  +35.9    0.0       +9.
 release-1.2 (9)       9c679f9   rob_top   whole sign-off  +8.3     0.0       +8.6   n/a       0      11,551
 release-1.2 (9)       9c679f9   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
                                 (800 ps)
+ci                    9c679f9   both      detailed route  pass     n/a       n/a    n/a       0      n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -152,7 +153,9 @@ RELEASES=1.1`` at f95d5f2, then ``make release RELEASES=1.2`` at 9c679f9
 in the same clone and build folder, every run with ``--release`` after the
 project's checks passed on its layouts (doc/release-1.2.rst). The last
 release 1.2 run stopped at its start on a full disk and was made again
-alone with the same command and options.
+alone with the same command and options. The ``ci`` row of 9c679f9 is a
+clean clone's ``.ci/run`` with an empty home folder, 23 minutes, every
+check passed and every bad input failed as it must.
 
 Records
 -------
