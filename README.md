@@ -204,8 +204,8 @@ in 34 minutes; its last run stopped on a full disk and was made again
 alone with the same command and options (doc/release-1.2.rst). Every run
 ended SIGNOFF PASS; `make signoff`, the same runs without the
 bars, was not run on its own. A clean clone's `.ci/run` with an empty home
-folder passed at 9c679f9 in 23 minutes beside nothing else heavier than a
-top's sign-off run ending, release 1.2's CI checks included.
+folder passed at 9c679f9 in 23 minutes, beside the end of a top's
+sign-off run, release 1.2's CI checks included.
 
 The project needs:
 
