@@ -156,15 +156,21 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # clk and ring_clk are asynchronous. Every crossing goes through a rob_sync
 # handshake, so the data only needs to settle within one core period ahead
-# of the synchronized request: bound it and drop the hold check.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# of the synchronized request: bound it and drop the hold check. The bound
+# is 800 ps, or the core period where that is shorter (the 1.30 GHz bin's
+# 769.2 ps), so that it stays within one core period in every bin.
+set crossing_max_delay 800
+if {$core_period < $crossing_max_delay} {
+  set crossing_max_delay $core_period
+}
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # rst_n and ring_rst_n are asynchronous and reach only reset synchronizers,
 # which assert at once and release on their own clock: bound the wire only.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
