@@ -169,3 +169,44 @@ endef
 equiv-patch-case: build/eco/rtl/patched
 	$(call equiv_patch_case,read_gate_enable_inverted.patch)
 	$(call equiv_patch_case,write_valid_register_inverted.patch)
+
+
+## release 1.3
+
+.PHONY: equiv-1300 equiv-bank-1300 equiv-top-1300 equiv-top-1300-case
+
+# The 1.30 GHz bank's ECO netlist against release 1.2's patched RTL, with the
+# patched RTL's synthesis stages as hints, as for the gated bank. The new
+# top's routed netlist against the patched RTL of the top, with the bank as
+# a box compared through the 1.30 GHz bank's SS view, and the stages of its
+# own synthesis at 769.2 ps. The paths are flow/r1300.mk's.
+EQUIV_NETLIST_bank_1300 ?= build/rob_bank/r1300/rob_bank.v
+EQUIV_NETLIST_top_1300 ?= build/rob_top/r1300/rob_top.v
+
+equiv-1300: equiv-bank-1300 equiv-top-1300
+
+equiv-bank-1300: $(EQUIV_NETLIST_bank_1300) build/rob_bank_gated/synth.v build/eco/rtl/patched
+	$(call equiv_prepare,rob_bank,$(EQUIV_NETLIST_bank_1300),$(EQUIV_WORK)/rob_bank_1300,$(GATED_BANK_RTL),$(EQUIV_STAGES_gated))
+	$(call equiv_run,$(EQUIV_WORK)/rob_bank_1300)
+	@test "$$(cat $(EQUIV_WORK)/rob_bank_1300/exit_code)" = 0
+
+equiv-top-1300: $(EQUIV_NETLIST_top_1300) build/rob_top_1300/synth.v build/rob_bank/r1300/rob_bank_SS.lib
+	$(call equiv_prepare,rob_top,$(EQUIV_NETLIST_top_1300),$(EQUIV_WORK)/rob_top_1300,$(R1300_TOP_RTL),build/rob_top_1300/stages)
+	cp build/rob_bank/r1300/rob_bank_SS.lib $(EQUIV_WORK)/rob_top_1300/in/rob_bank.lib
+	$(call equiv_run,$(EQUIV_WORK)/rob_top_1300)
+	@test "$$(cat $(EQUIV_WORK)/rob_top_1300/exit_code)" = 0
+
+# The new top's check on a copy of its netlist with one AND gate made an OR
+# must find the difference (exit 1)
+equiv-top-1300-case: $(EQUIV_NETLIST_top_1300) build/rob_top_1300/synth.v build/rob_bank/r1300/rob_bank_SS.lib
+	$(call equiv_prepare,rob_top,$(EQUIV_NETLIST_top_1300),$(EQUIV_WORK)/rob_top_1300_case,$(R1300_TOP_RTL),build/rob_top_1300/stages)
+	cp build/rob_bank/r1300/rob_bank_SS.lib $(EQUIV_WORK)/rob_top_1300_case/in/rob_bank.lib
+	python3 tests/cases/netlist_swap_cell.py $(EQUIV_WORK)/rob_top_1300_case/in/net.v \
+	  $(EQUIV_WORK)/rob_top_1300_case/in/net.v AND2x2 OR2x2
+	$(call equiv_run,$(EQUIV_WORK)/rob_top_1300_case)
+	@if [ "$$(cat $(EQUIV_WORK)/rob_top_1300_case/exit_code)" != 1 ]; then \
+	  echo "equiv-top-1300-case: the changed netlist was not found different"; exit 1; fi
+
+# The netlists come with their layouts
+build/rob_bank/r1300/rob_bank.v: build/rob_bank/r1300/final.gds
+build/rob_top/r1300/rob_top.v: build/rob_top/r1300/final.gds
