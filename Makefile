@@ -28,8 +28,8 @@ all: synth layout
 # content and never on a newer date alone.
 define stamp
 @mkdir -p $(@D)
-@{ $(SYNTH_VERSION); echo '$(2)'; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ $(SYNTH_VERSION); echo '$(2)'; sha256sum $(1); } > $@.new$$$$; \
+  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 endef
 
 FORCE:
@@ -51,7 +51,7 @@ build/rob_bank/synth.v: build/rob_bank/synth.stamp
 # The top is synthesized with the bank as a black box, timed by a model of
 # the bank's own synthesized netlist until the bank is laid out.
 BANK_MODEL := build/rob_bank/synth_model.lib
-build/rob_bank/synth_model.stamp: FORCE
+build/rob_bank/synth_model.stamp: FORCE build/rob_bank/synth.v
 	$(call stamp,build/rob_bank/synth.v constraints/rob_bank.sdc scripts/bank_model.tcl,$(SYNTH_VT))
 
 $(BANK_MODEL): build/rob_bank/synth_model.stamp build/rob_bank/synth.v
@@ -117,35 +117,41 @@ check-top:
 
 ## sign-off
 
-# Each release signs off its two bins: a bank and a top at 1.20 GHz and at
-# 1.25 GHz. Release 1.1 is the frozen layouts and the top's ECO rounds;
-# release 1.2 is the gated bank in the released tops (flow/gated.mk).
-# RELEASES selects which are run; both by default.
-RELEASES ?= 1.1 1.2
+# Each release signs off its bins: release 1.1 the frozen layouts and the
+# top's ECO rounds at 1.20 and 1.25 GHz, release 1.2 the gated bank in the
+# released tops (flow/gated.mk), release 1.3 the 1.30 GHz bank and top
+# (flow/r1300.mk). RELEASES selects which are run; all by default. A
+# release names any number of banks and tops.
+RELEASES ?= 1.1 1.2 1.3
 SIGNOFF_BANKS_1.1 := rob_bank rob_bank_1250
 SIGNOFF_TOPS_1.1 := rob_top rob_top_1250
 SIGNOFF_BANKS_1.2 := rob_bank_gated rob_bank_gated_1250
 SIGNOFF_TOPS_1.2 := rob_top_gated rob_top_gated_1250
+SIGNOFF_BANKS_1.3 := rob_bank_1300
+SIGNOFF_TOPS_1.3 := rob_top_1300
 
 # The project's own checks on the routed layouts of each release, one stage
 # a bin: the frozen levels, the top's last ECO round with the frozen bank,
 # and the gated bank in each released top. Release 1.2 adds the clock and
 # view comparison with release 1.1, the register-file port clock check on
 # both benches, and the proof that the patched RTL equals the frozen one.
-# Each stage's output is in build/runs/checks_STAGE.log.
+# Release 1.3 adds the bank views' minimum period and the proofs of both
+# new netlists. Each stage's output is in build/runs/checks_STAGE.log.
 SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report
 SIGNOFF_CHECK_STAGES_1.1 := final eco$(ECO_LAST_ROUND)
 SIGNOFF_CHECK_STAGES_1.2 := gated gated1250
+SIGNOFF_CHECK_STAGES_1.3 := r1300
 SIGNOFF_CHECKS_gated := gate-clocks macro-clocks macro-clocks-top equiv-gated equiv-patch
+SIGNOFF_CHECKS_r1300 := view-periods view-periods-case equiv-1300
 
-# The two banks of a release run side by side, then its two tops one after
-# the other, since a top's run takes about 24 GB. A top runs only once its
-# bank has passed, since its levels check reads the bank's report. A run's
-# output is in build/runs/NAME.log. A verdict of OPEN (all that failed is
-# listed in signoff/pending) passes here, and FAIL does not; with the
-# release bars nothing may be open. Each run has a fixed number of cores.
-# The hand-off sets are then assembled again, so that each carries its
-# run's verdict.
+# A release's banks run side by side, then its tops one after the other,
+# since a top's run takes about 24 GB. The tops run only once every bank of
+# their release has passed, since a top's levels check reads its bank's
+# report. A run's output is in build/runs/NAME.log. A verdict of OPEN (all
+# that failed is listed in signoff/pending) passes here, and FAIL does not;
+# with the release bars nothing may be open. Each run has a fixed number of
+# cores. The hand-off sets are then assembled again, so that each carries
+# its run's verdict.
 SIGNOFF_CORES_bank := 7
 SIGNOFF_CORES_top := 14
 
@@ -159,17 +165,19 @@ $(foreach stage,$(SIGNOFF_CHECK_STAGES_$(1)),\
   $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_$(stage)) CHECK_STAGE=$(stage) \
     > build/runs/checks_$(stage).log 2>&1 \
     || { echo "project checks FAILED at CHECK_STAGE=$(stage) (build/runs/checks_$(stage).log)"; status=1; };) \
-set -- $(SIGNOFF_TOPS_$(1)); \
 echo "release $(1): signoff run $(SIGNOFF_BANKS_$(1)) $(2)"; \
-( $(call signoff_one,bank,$(word 1,$(SIGNOFF_BANKS_$(1))),$(2)) ) & first=$$!; \
-( $(call signoff_one,bank,$(word 2,$(SIGNOFF_BANKS_$(1))),$(2)) ) & second=$$!; \
-tops=""; \
-if wait $$first; then tops="$$1"; else status=1; fi; \
-if wait $$second; then tops="$$tops $$2"; else status=1; fi; \
-for top in $$tops; do \
-  echo "release $(1): signoff run $$top $(2)"; \
-  signoff run signoff/$$top.toml -j $(SIGNOFF_CORES_top) $(2) > build/runs/$$top.log 2>&1 || status=1; \
-done;
+pids=""; \
+$(foreach bank,$(SIGNOFF_BANKS_$(1)),( $(call signoff_one,bank,$(bank),$(2)) ) & pids="$$pids $$!";) \
+banks=passed; \
+for pid in $$pids; do wait $$pid || banks=failed; done; \
+if [ $$banks = passed ]; then \
+  for top in $(SIGNOFF_TOPS_$(1)); do \
+    echo "release $(1): signoff run $$top $(2)"; \
+    signoff run signoff/$$top.toml -j $(SIGNOFF_CORES_top) $(2) > build/runs/$$top.log 2>&1 || status=1; \
+  done; \
+else \
+  echo "release $(1): a bank's run failed, so $(SIGNOFF_TOPS_$(1)) were not run"; status=1; \
+fi;
 endef
 
 # $(call signoff_all,OPTIONS)
@@ -183,14 +191,29 @@ for name in $(foreach release,$(RELEASES),$(SIGNOFF_BANKS_$(release)) $(SIGNOFF_
 exit $$status
 endef
 
-signoff: all eco gated
+# What every release's runs read: the layouts of all releases
+SIGNOFF_BUILD := all eco gated r1300 release-sums
+
+signoff: $(SIGNOFF_BUILD)
 	$(call signoff_all,)
 
 # The same runs with the release bars
-release: all eco gated
+release: $(SIGNOFF_BUILD)
 	$(call signoff_all,--release)
 
-ci: check synth early $(CI_GOALS)
+# CI lays out the banks first, then the released top and the 1.30 GHz top
+# side by side: one top flow peaks at about GB (runs/release-1.3.rst), and
+# the two take 4 and 8 of the machine's cores
+.PHONY: ci-levels
+ci-levels: views-bank views-bank-1300 synth-top-1300
+	@mkdir -p build/runs; status=0; \
+	$(MAKE) --no-print-directory final-top > build/runs/ci_top.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory final-top-1300 > build/runs/ci_top_1300.log 2>&1 & fast=$$!; \
+	wait $$released || { tail -20 build/runs/ci_top.log; echo "released top's layout FAILED (build/runs/ci_top.log)"; status=1; }; \
+	wait $$fast || { tail -20 build/runs/ci_top_1300.log; echo "1.30 GHz top's layout FAILED (build/runs/ci_top_1300.log)"; status=1; }; \
+	exit $$status
+
+ci: check synth ci-levels early $(CI_GOALS)
 
 versions:
 	@$(TOOL_VERSIONS)

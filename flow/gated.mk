@@ -96,8 +96,8 @@ gate-bank: $(GATED_BANK)/final.gds
 $(GATED_BANK)/stamp: FORCE $(GATE_START)/5_route.odb
 	@mkdir -p $(@D)
 	@{ $(LAYOUT_VERSION); echo '$(GATE_SETTINGS)'; \
-	  sha256sum $(GATE_START)/5_route.odb $(GATE_START)/5_route.spef flow/eco/gate.tcl $(BANK_SETTINGS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  sha256sum $(GATE_START)/5_route.odb $(GATE_START)/5_route.spef flow/eco/gate.tcl $(BANK_SETTINGS); } > $@.new$$$$; \
+	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 $(GATED_BANK)/final.gds: $(GATED_BANK)/stamp
 	rm -rf $(GATE_RESULTS)

@@ -20,8 +20,8 @@ TOP_LEFS := $(LAYOUT_CELL_LEFS) build/rob_bank/rob_bank.lef
 # $(call layout_stamp,FILES): the stamp of the stage that reads FILES
 define layout_stamp
 @mkdir -p $(@D)
-@{ $(LAYOUT_VERSION); sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ $(LAYOUT_VERSION); sha256sum $(1); } > $@.new$$$$; \
+  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 endef
 
 layout_work = $(CURDIR)/build/$(1)/flow
@@ -235,7 +235,7 @@ QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(3)" PICTURE_DEF=build/$(1)/$(2).def \
   openroad -exit flow/common/picture.tcl > build/$(1)/flow/$(2)_picture.log 2>&1
 endef
 
-pictures:
+pictures: build/rob_bank/final.gds build/rob_top/final.gds
 	$(call layout_picture,rob_bank,floorplan,$(BANK_LEFS),1)
 	$(call layout_picture,rob_bank,placed,$(BANK_LEFS),0)
 	$(call layout_picture,rob_top,floorplan,$(TOP_LEFS),1)

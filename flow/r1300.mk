@@ -1,0 +1,308 @@
+# Release 1.3: the 1.30 GHz bin (769.2 ps)
+#
+# The bank is release 1.2's routed gated bank after a timing ECO round at
+# 769.2 ps: threshold swaps, then sizing and buffering, with pins, outline
+# and clock tree kept (flow/eco/round.tcl, as the top's 1.25 GHz rounds).
+# The top is synthesized again at 769.2 ps from release 1.2's patched RTL and
+# laid out again in the released floorplan, with the 1.30 GHz bank's views
+# and its load-store output registers in the south band. Both are FLOW_VARIANT
+# r1300 of their level. Releases 1.1 and 1.2 keep their own variants, stamps
+# and files, and nothing here is read by their stages.
+
+.PHONY: r1300 bank-1300 views-bank-1300 synth-top-1300 place-top-1300 cts-top-1300 \
+        grt-top-1300 route-top-1300 final-top-1300 views-top-1300 view-periods view-periods-case \
+        early-top-1300
+
+R1300_PERIOD_PS := 769.2
+R1300_VARIANT := r1300
+R1300_BANK := build/rob_bank/r1300
+R1300_TOP := build/rob_top/r1300
+R1300_SYNTH := build/rob_top_1300
+
+# Cores of each level's runs, fixed so that runs repeat exactly: the bank's
+# as the released bank's, and 8 for the top, whose flow CI runs beside the
+# released top's 4 (ci-tops in the Makefile)
+R1300_CORES_rob_bank := $(LAYOUT_CORES)
+R1300_CORES_rob_top := 8
+
+r1300: $(R1300_BANK)/rob_bank_SS.lib $(R1300_TOP)/rob_top_SS.lib
+
+
+## the bank: a timing ECO round on the routed gated bank
+
+R1300_BANK_START := $(call layout_work,rob_bank)/results/asap7/rob_bank/$(GATE_VARIANT)
+R1300_BANK_RESULTS := $(call layout_work,rob_bank)/results/asap7/rob_bank/$(R1300_VARIANT)
+R1300_BANK_REPORTS := $(call layout_work,rob_bank)/reports/asap7/rob_bank/$(R1300_VARIANT)
+
+# The round repairs setup to 10 ps at 769.2 ps at SS in the router's own
+# reading, so that the views' minimum period has room below the clock (T1 in
+# doc/design_review.rst); hold keeps the bank's routed 2 ps. Thresholds go
+# one step lower a pass on the paths under the margin, then repair sizes and
+# buffers; SLVT stays under the specification's 25% of the cells.
+R1300_BANK_ECO := ECO_START_DB=$(R1300_BANK_START)/6_1_fill.odb ECO_START_SPEF=$(R1300_BANK_START)/6_final.spef \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2 ECO_VT_SUFFIXES="_R _L _SL" ECO_VT_PASSES=4 ECO_SLVT_LIMIT=25 \
+  ECO_REROUTE_HALO=1 ECO_ENDPOINTS=
+
+# $(call r1300_flow,LEVEL,TARGETS,SETTINGS): the stock flow on the level's
+# r1300 variant, with the bin's clock in the constraints
+define r1300_flow
+CORE_PERIOD_PS=$(R1300_PERIOD_PS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(call layout_work,$(1)) FLOW_VARIANT=$(R1300_VARIANT) NUM_CORES=$(R1300_CORES_$(1)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) $(3) $(2)
+endef
+
+bank-1300: $(R1300_BANK)/final.gds
+
+$(R1300_BANK)/stamp: FORCE $(GATED_BANK)/final.gds
+	@mkdir -p $(@D)
+	@{ $(LAYOUT_VERSION); echo '$(R1300_PERIOD_PS) $(R1300_BANK_ECO)'; \
+	  sha256sum $(R1300_BANK_START)/6_1_fill.odb $(R1300_BANK_START)/6_final.spef flow/eco/round.tcl \
+	    $(ECO_TOOL_FILES) scripts/eco_count.tcl $(BANK_SETTINGS); } > $@.new$$$$; \
+	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
+
+$(R1300_BANK)/final.gds: $(R1300_BANK)/stamp
+	rm -rf $(R1300_BANK_RESULTS)
+	$(call r1300_flow,rob_bank,run RUN_SCRIPT=$(CURDIR)/flow/eco/round.tcl RUN_LOG_NAME_STEM=eco_round,$(R1300_BANK_ECO))
+	$(call r1300_flow,rob_bank,do-finish do-gds,)
+	cp $(R1300_BANK_RESULTS)/6_final.def $(R1300_BANK)/final.def
+	cp $(R1300_BANK_RESULTS)/6_final.v $(R1300_BANK)/rob_bank.v
+	cp $(R1300_BANK_RESULTS)/6_final.spef $(R1300_BANK)/rob_bank.spef
+	cp $(R1300_BANK_REPORTS)/eco_round.txt $(R1300_BANK)/eco_round.txt
+	tclsh scripts/eco_count.tcl $(GATED_BANK)/final.def $(R1300_BANK)/final.def \
+	  $(ECO_CHANGE_LIMIT) "$(ECO_UNCOUNTED)" $(R1300_BANK)/count.txt "rob_bank at 1.30 GHz"
+	cp $(R1300_BANK_RESULTS)/6_final.gds $@
+
+# Views at 769.2 ps, one corner a session, from the constraints without
+# driving cells
+# $(call r1300_bank_view,CORNER,FLOW_CORNER,SETTINGS)
+define r1300_bank_view
+$(call r1300_flow,rob_bank,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+  RUN_LOG_NAME_STEM=views_$(1) CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(R1300_BANK_RESULTS)/6_final.odb VIEW_SPEF=$(R1300_BANK_RESULTS)/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/$(R1300_BANK)/rob_bank_$(1).lib $(3),)
+endef
+
+views-bank-1300: $(R1300_BANK)/rob_bank_SS.lib
+
+$(R1300_BANK)/views.stamp: FORCE $(R1300_BANK)/final.gds
+	$(call layout_stamp,$(R1300_BANK_RESULTS)/6_final.odb $(R1300_BANK_RESULTS)/6_final.spef $(VIEW_SCRIPTS) \
+	  constraints/rob_bank.sdc)
+
+$(R1300_BANK)/rob_bank_SS.lib: $(R1300_BANK)/views.stamp
+	$(call r1300_bank_view,FF,BC,)
+	$(call r1300_bank_view,TT,TC,)
+	$(call r1300_bank_view,SS,WC,VIEW_LEF=$(CURDIR)/$(R1300_BANK)/rob_bank.lef)
+
+
+## the views' minimum period against the bin's clock
+
+# Each corner's view of the 1.30 GHz bank states a minimum period of its
+# clock pin no longer than 769.2 ps (T1). The check fails where a view has
+# no such figure. Its case is a copy of the SS view with the figure 2 ps
+# over the clock, which it must refuse.
+view-periods: $(R1300_BANK)/rob_bank_SS.lib
+	python3 scripts/check_view_period.py --period-ps $(R1300_PERIOD_PS) \
+	  $(foreach c,SS TT FF,$(R1300_BANK)/rob_bank_$(c).lib)
+
+view-periods-case: $(R1300_BANK)/rob_bank_SS.lib
+	@mkdir -p build/checks/cases
+	python3 tests/cases/view_period.py $(R1300_BANK)/rob_bank_SS.lib build/checks/cases/rob_bank_period_SS.lib \
+	  $$(echo '$(R1300_PERIOD_PS) + 2' | bc)
+	@if python3 scripts/check_view_period.py --period-ps $(R1300_PERIOD_PS) \
+	    build/checks/cases/rob_bank_period_SS.lib > build/checks/cases/view_period.log 2>&1; then \
+	  echo "case: check_view_period passed a view over the clock"; exit 1; fi
+	@grep '^check_view_period' build/checks/cases/view_period.log
+
+
+## the top: synthesis at 769.2 ps
+
+# The bank's model for synthesis is the gated bank's synthesized netlist
+# timed at the bin's clock, as release 1.1 times the top's synthesis
+R1300_TOP_RTL := $(patsubst rtl/%,$(GATED_RTL)/%,$(TOP_RTL))
+R1300_BANK_MODEL := $(R1300_SYNTH)/bank_model.lib
+
+synth-top-1300: $(R1300_SYNTH)/synth.v
+
+$(R1300_SYNTH)/bank_model.stamp: FORCE build/rob_bank_gated/synth.v
+	$(call stamp,build/rob_bank_gated/synth.v constraints/rob_bank.sdc scripts/bank_model.tcl,$(SYNTH_VT) $(R1300_PERIOD_PS))
+
+$(R1300_BANK_MODEL): $(R1300_SYNTH)/bank_model.stamp
+	CORE_PERIOD_PS=$(R1300_PERIOD_PS) BANK_NETLIST=build/rob_bank_gated/synth.v BANK_MODEL=$@ BANK_VT="$(SYNTH_VT)" \
+	  sta -no_init -exit scripts/bank_model.tcl > $(R1300_SYNTH)/bank_model.log 2>&1
+
+$(R1300_SYNTH)/synth.stamp: SYNTH_PERIOD_PS := $(R1300_PERIOD_PS)
+$(R1300_SYNTH)/synth.stamp: FORCE $(GATED_RTL)/patched $(R1300_BANK_MODEL)
+	$(call stamp,$(R1300_TOP_RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SDC_HELPER) \
+	  $(R1300_BANK_MODEL),$(SYNTH_SETTINGS_TEXT))
+
+$(R1300_SYNTH)/synth.v: SYNTH_PERIOD_PS := $(R1300_PERIOD_PS)
+$(R1300_SYNTH)/synth.v: $(R1300_SYNTH)/synth.stamp
+	CORE_PERIOD_PS=$(R1300_PERIOD_PS) $(call synthesize,rob_top,$(R1300_TOP_RTL),rob_bank,rst_n ring_rst_n,$(R1300_BANK_MODEL),$(R1300_SYNTH))
+
+
+## the top: layout in the released floorplan
+
+R1300_TOP_WORK := $(call layout_work,rob_top)
+R1300_TOP_RESULTS := $(R1300_TOP_WORK)/results/asap7/rob_top/$(R1300_VARIANT)
+R1300_TOP_REPORTS := $(R1300_TOP_WORK)/reports/asap7/rob_top/$(R1300_VARIANT)
+R1300_TOP_LOGS := $(R1300_TOP_WORK)/logs/asap7/rob_top/$(R1300_VARIANT)
+R1300_BANK_VIEWS := $(foreach c,SS TT FF,$(R1300_BANK)/rob_bank_$(c).lib) $(R1300_BANK)/rob_bank.lef \
+  $(R1300_BANK)/final.gds
+
+# The released top's settings (flow/rob_top/config.mk), with the 1.30 GHz
+# bank and the load-store output registers held in the south band through
+# global placement (T4, flow/r1300/lsu_band.tcl); the hooks then go on
+# with the released top's port buffer settings and chain stitch.
+R1300_TOP_SETTINGS := BANK_VIEWS=$(CURDIR)/$(R1300_BANK) \
+  PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/r1300/lsu_band_pre.tcl LSU_BAND_PORT_TCL=$(PORT_BUFFER_SETTINGS_TCL) \
+  POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/r1300/lsu_band_post.tcl LSU_BAND_NEXT_TCL=$(CURDIR)/flow/common/scan_insert.tcl
+
+# $(call r1300_top,TARGETS,SETTINGS)
+define r1300_top
+$(call r1300_flow,rob_top,-o $(R1300_TOP_RESULTS)/1_2_yosys.v -o $(R1300_TOP_RESULTS)/1_2_yosys.sdc $(1),$(R1300_TOP_SETTINGS) $(2))
+endef
+
+# $(call r1300_top_report,STAGE): timing, tree, wiring and router faults of a
+# saved stage, as the released top's stages report them
+define r1300_top_report
+$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=report_$(1),\
+  REPORT_STAGE=$(1) REPORT_FILE=$(R1300_TOP_REPORTS)/$(1).txt)
+endef
+
+# $(call r1300_def,DATABASE,OUT): DEF copy of a saved stage, OUT.def
+define r1300_def
+mkdir -p $(dir $(2))
+LAYOUT_ODB=$(1) LAYOUT_DEF=$(CURDIR)/$(2).def $(OPENROAD_EXE) -exit flow/common/write_def.tcl > $(2)_def.log 2>&1
+endef
+
+# $(call r1300_top_groups,STAGE): worst setup and hold of the plan's path
+# groups at a saved stage, with the threshold mix (flow/common/group_paths.tcl)
+define r1300_top_groups
+$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/group_paths.tcl RUN_LOG_NAME_STEM=groups_$(1),\
+  GROUP_STAGE=$(1) GROUP_REPORT=$(R1300_TOP_REPORTS)/groups_$(1).txt GROUP_SPEF=$(R1300_TOP_RESULTS)/$(1).spef)
+endef
+
+R1300_TOP_INPUTS := $(R1300_SYNTH)/synth.v $(TOP_SETTINGS) $(wildcard flow/rob_top/*.tcl) $(wildcard flow/r1300/*.tcl) \
+  flow/common/group_paths.tcl $(PLACE_SCRIPTS) \
+  $(R1300_BANK_VIEWS)
+
+$(R1300_TOP)/stamps/place: FORCE $(R1300_SYNTH)/synth.v $(R1300_BANK)/rob_bank_SS.lib
+	$(call layout_stamp,$(R1300_TOP_INPUTS))
+$(R1300_TOP)/stamps/cts: FORCE $(R1300_TOP_RESULTS)/3_place.odb
+	$(call layout_stamp,$(R1300_TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS))
+$(R1300_TOP)/stamps/grt: FORCE $(R1300_TOP_RESULTS)/4_cts.odb
+	$(call layout_stamp,$(R1300_TOP_RESULTS)/4_cts.odb)
+$(R1300_TOP)/stamps/route: FORCE $(R1300_TOP_RESULTS)/5_1_grt.odb
+	$(call layout_stamp,$(R1300_TOP_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS))
+$(R1300_TOP)/stamps/final: FORCE $(R1300_TOP_RESULTS)/5_route.odb
+	$(call layout_stamp,$(R1300_TOP_RESULTS)/5_route.odb $(R1300_BANK)/final.gds)
+
+# The placed trial: the congestion of global routing and the worst paths by
+# unit at SS, with the threshold mix (runs/release-1.3.rst)
+place-top-1300: $(R1300_TOP_RESULTS)/3_place.odb
+$(R1300_TOP_RESULTS)/3_place.odb: $(R1300_TOP)/stamps/place
+	rm -rf $(R1300_TOP_RESULTS) $(R1300_TOP_REPORTS) $(R1300_TOP_LOGS)
+	mkdir -p $(R1300_TOP_RESULTS)
+	cp $(R1300_SYNTH)/synth.v $(R1300_TOP_RESULTS)/1_2_yosys.v
+	cp constraints/rob_top.sdc $(R1300_TOP_RESULTS)/1_2_yosys.sdc
+	$(call r1300_top,do-1_synth do-floorplan do-place,)
+	$(call r1300_def,$(R1300_TOP_RESULTS)/2_floorplan.odb,$(R1300_TOP)/floorplan)
+	$(call r1300_def,$(R1300_TOP_RESULTS)/3_place.odb,$(R1300_TOP)/placed)
+	$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion,\
+	  CONGESTION_DATABASE=$(R1300_TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(R1300_TOP_REPORTS)/congestion.rpt)
+	$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/place_timing.tcl RUN_LOG_NAME_STEM=place_timing,\
+	  TIMING_DATABASE=$(R1300_TOP_RESULTS)/3_place.odb TIMING_SDC=$(R1300_TOP_RESULTS)/3_place.sdc TIMING_PATHS=3)
+	$(call r1300_top_groups,3_place)
+
+cts-top-1300: $(R1300_TOP_RESULTS)/4_cts.odb
+$(R1300_TOP_RESULTS)/4_cts.odb: $(R1300_TOP)/stamps/cts
+	$(call r1300_top,do-cts,)
+	$(call r1300_top_report,4_cts)
+	$(call r1300_top_groups,4_cts)
+
+grt-top-1300: $(R1300_TOP_RESULTS)/5_1_grt.odb
+$(R1300_TOP_RESULTS)/5_1_grt.odb: $(R1300_TOP)/stamps/grt
+	$(call r1300_top,do-5_1_grt,)
+	$(call r1300_top_report,5_1_grt)
+	$(call r1300_top_groups,5_1_grt)
+
+route-top-1300: $(R1300_TOP_RESULTS)/5_route.odb
+$(R1300_TOP_RESULTS)/5_route.odb: $(R1300_TOP)/stamps/route
+	$(call r1300_top,do-5_2_route do-5_3_fillcell,)
+	$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco,)
+	$(call r1300_top_report,5_route)
+	$(call r1300_top_groups,5_route)
+
+final-top-1300: $(R1300_TOP)/final.gds
+$(R1300_TOP)/final.gds: $(R1300_TOP)/stamps/final
+	$(call r1300_top,do-finish do-gds,)
+	cp $(R1300_TOP_RESULTS)/6_final.def $(R1300_TOP)/final.def
+	cp $(R1300_TOP_RESULTS)/6_final.v $(R1300_TOP)/rob_top.v
+	cp $(R1300_TOP_RESULTS)/6_final.spef $(R1300_TOP)/rob_top.spef
+	cp $(R1300_TOP_RESULTS)/6_final.gds $@
+
+# The top's views read the 1.30 GHz bank's view of the same corner
+# $(call r1300_top_view,CORNER,FLOW_CORNER,SETTINGS)
+define r1300_top_view
+$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1),\
+  CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
+  VIEW_DATABASE=$(R1300_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(R1300_TOP_RESULTS)/6_final.spef \
+  VIEW_LIBERTY=$(CURDIR)/$(R1300_TOP)/rob_top_$(1).lib ADDITIONAL_LIBS=$(CURDIR)/$(R1300_BANK)/rob_bank_$(1).lib $(3))
+endef
+
+views-top-1300: $(R1300_TOP)/rob_top_SS.lib
+$(R1300_TOP)/views.stamp: FORCE $(R1300_TOP)/final.gds
+	$(call layout_stamp,$(R1300_TOP_RESULTS)/6_final.odb $(R1300_TOP_RESULTS)/6_final.spef $(VIEW_SCRIPTS) \
+	  $(R1300_BANK_VIEWS))
+$(R1300_TOP)/rob_top_SS.lib: $(R1300_TOP)/views.stamp
+	$(call r1300_top_view,FF,BC,)
+	$(call r1300_top_view,TT,TC,)
+	$(call r1300_top_view,SS,WC,VIEW_LEF=$(CURDIR)/$(R1300_TOP)/rob_top.lef)
+
+# The early sign-off on the placed top
+early-top-1300: $(R1300_TOP_RESULTS)/3_place.odb
+	signoff run signoff/rob_top_1300.toml --early $(R1300_TOP)/placed.def --out build/checks/signoff/rob_top_1300_early
+
+
+## pictures
+
+.PHONY: pictures-1300
+# $(call r1300_picture,NAME): a DEF of the 1.30 GHz top without its grid
+define r1300_picture
+QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_CELL_LEFS) $(CURDIR)/$(R1300_BANK)/rob_bank.lef" \
+  PICTURE_DEF=$(R1300_TOP)/$(1).def PICTURE_PNG=$(R1300_TOP)/$(1).png PICTURE_PIXELS=1600 PICTURE_GRID=0 \
+  openroad -exit flow/common/picture.tcl > $(R1300_TOP)/$(1)_picture.log 2>&1
+endef
+
+pictures-1300: $(R1300_TOP)/final.gds
+	$(call r1300_picture,placed)
+	$(call r1300_picture,final)
+
+
+## the routed top's check
+
+.PHONY: check-layout-1300 check-1300
+check-layout-1300: $(R1300_TOP_RESULTS)/5_route.odb
+	tclsh scripts/check_layout.tcl rob_top $(R1300_TOP_REPORTS)/5_route.txt signoff/pending \
+	  $(R1300_TOP_LOGS)/4_1_cts.log
+
+
+## continuous integration
+
+# The ECO round on the gated bank and its views with their period check,
+# the new top through its final stage (laid out beside the released top by
+# ci-levels in the Makefile), its early sign-off, the routed top's check,
+# the new configurations' lock and design checks, both proofs and the
+# top's proof on a bad input. The new configurations' bench is the same
+# design's bench that check-gated runs for release 1.2.
+CI_GOALS += bank-1300 view-periods view-periods-case route-top-1300 check-layout-1300 early-top-1300 \
+  check-1300 equiv-bank-1300 equiv-top-1300 equiv-top-1300-case
+
+check-1300:
+	@mkdir -p build/runs; status=0; \
+	for name in rob_bank_1300 rob_top_1300; do \
+	  signoff run signoff/$$name.toml --only lock,design --out build/checks/signoff/$$name \
+	    > build/runs/check_$$name.log 2>&1 || status=1; \
+	  echo "$$name: $$(tail -1 build/runs/check_$$name.log)"; \
+	done; \
+	exit $$status
