@@ -1,0 +1,151 @@
+Release 1.3: the 1.30 GHz bin
+=============================
+
+The third bin runs the core clock at 769.2 ps. The 1.20 and 1.25 GHz bins
+keep shipping from release 1.2. The bank is release 1.2's routed gated
+bank after a timing ECO round at 769.2 ps, and the top is synthesized again
+at 769.2 ps from release 1.2's patched RTL and laid out again in the
+released floorplan, both as FLOW_VARIANT ``r1300`` of their level
+(``flow/r1300.mk``). Every figure below names the make goal that wrote it;
+all come from the working build of the commits named in each section, on
+this machine, with the bank's runs at 4 cores and the top's at 8.
+
+The released top at 769.2 ps (before)
+-------------------------------------
+
+``flow/common/group_paths.tcl`` reads a layout with the constraints read
+again at 769.2 ps and the 1.30 GHz bank's views, and gives the worst setup
+path at SS and the worst hold path at FF of each group that the plan
+judges. On release 1.2's 1.25 GHz top (ECO round 3, extracted parasitics
+of the flow), at 769.2 ps:
+
+==========================  ===========  =========  ==================================================
+Group                       Setup, SS    Hold, FF   Worst setup path
+==========================  ===========  =========  ==================================================
+merge rank                  -20.3        10.1       ``u_merge.held_valid_copy[0]`` to ``free_rel_valid[2]``
+cycle-0 decode (res_)       -7.8         11.7       ``res_br_tag[0]`` to ``u_resolve.kill_match_q[0]``
+other resolution registers  -19.0        11.2       ``copy_kill_tag[1]`` to ``ld_draining_at[6]``
+dispatch write masks        -8.3         72.1       ``bank_port[4].branch_mask_q[24]`` to ``u_bank_4``
+writes and takes to banks   -17.5        65.8       ``u_merge.take_hold[14]`` to ``u_bank_7/take_hold[0]``
+broadcast to the banks      -15.9        81.4       ``u_resolve.ld_live_at[27]`` to ``u_bank_0``
+lsu_ output ports           +3.1         83.1       ``u_merge.lsu_exc[46]`` to ``lsu_exc[46]``
+free_ output ports          +47.9        27.7       ``u_merge.free_rel_preg[26]``
+whole top                   -20.4        9.9        (TNS -6,260.9 ps)
+==========================  ===========  =========  ==================================================
+
+89,081 cells, 12.60% SLVT. The flow's extraction reads the lsu_ outputs
+73.6 ps earlier than sign-off does (T4 in doc/design_review.rst), so those
++3.1 ps are about -70 ps at sign-off.
+
+The bank: a timing ECO round at 769.2 ps
+----------------------------------------
+
+``make bank-1300`` runs ``flow/eco/round.tcl`` (the top's 1.25 GHz
+rounds' script) on the routed gated bank at 769.2 ps, with a setup margin
+of 10 ps and hold of 2 ps, and writes the final database, DEF, netlist and
+GDS; ``scripts/eco_count.tcl`` counts the change against the gated bank's
+DEF (``build/rob_bank/r1300/count.txt``).
+
+=====================================  =========  ========
+Figure (router's extraction)           Before     After
+=====================================  =========  ========
+setup, SS, at 769.2 ps                 -1.9       +10.4
+hold, FF                               +9.3       +9.3
+setup endpoints failing                1          0
+threshold swaps                        --         22
+cells added, removed, moved, resized   --         0
+nets rerouted, router violations       --         0, 0
+SLVT                                   0.45%      0.45%
+=====================================  =========  ========
+
+The 22 swaps took cells from RVT to LVT on the paths under the margin; the
+first pass reached +10.2 ps and repair had nothing left to do. The round
+took 5 seconds. ``make views-bank-1300`` writes the bank's abstract and
+one timing view a corner at 769.2 ps, each in a session of its own, and
+``make view-periods`` holds each view's minimum period to the clock:
+
+======  ==================  =========
+Corner  Minimum period, ps  Verdict
+======  ==================  =========
+SS      758.834             pass
+TT      533.560             pass
+FF      419.842             pass
+======  ==================  =========
+
+The gated bank's own SS view gave 770.946 ps, which the same check fails
+at 769.2 ps; ``make view-periods-case`` shows it failing a copy of the new
+SS view set to 771.2 ps.
+
+The top: synthesis and the placed trial
+---------------------------------------
+
+``make synth-top-1300`` synthesizes the top at 769.2 ps from release 1.2's
+patched RTL, with a model of the gated bank's synthesized netlist timed at
+769.2 ps: 65,424 cells (65,351 at 800 ps for release 1.1), 8,318
+registers, area 31,606.7 um2; synthesis's own estimate met 769 ps with
+11 ps to spare.
+
+``make place-top-1300`` places it in the released floorplan with the
+released top's settings and two hooks of ``flow/r1300/``: ahead of global
+placement, each ``lsu_`` output port's register and its inverter go
+beside the port in the south band and stay there (FIRM) through global
+placement and its timing-driven buffering, with their clock gate
+``u_merge.u_lsu_gate`` in the middle of them; after it they are released
+for legalization, and the chains are stitched as in the released top.
+The hook moved 240 cells of 120 ports and the gate. Global placement
+first ran with the registers moved after it instead; that found chains of
+up to seven buffers that the placer had put on the long wire between each
+register and its port, so the hook now works before the placer.
+
+Placed trial at 769.2 ps (ideal clocks, placement wires, scan flops, clock
+gates, 5% OCV and 25 ps of uncertainty in), ``groups_3_place.txt``:
+
+==========================  ===========  ==================================================
+Group                       Setup, SS    Worst setup path
+==========================  ===========  ==================================================
+merge rank                  +22.1        ``u_merge.held_valid[5]`` to ``free_exc[34]``
+cycle-0 decode (res_)       +21.2        ``res_kill_tag[1]`` to ``u_resolve.kill_match_q[3]``
+other resolution registers  +16.0        ``res_ld_tag[9]`` to ``u_resolve.ld_hot_q[43]``
+dispatch write masks        +84.3        ``bank_port[4].branch_mask_q[1]`` to ``u_bank_4``
+broadcast to the banks      +47.2        ``u_resolve.ld_hot_q[11]`` to ``u_bank_4``
+lsu_ registers (D)          +58.6        ``u_core_reset.stage[1]`` to ``u_merge.lsu_valid[1]``
+lsu_ output ports           +247.8       ``u_merge.lsu_lsq[13]`` to ``lsu_lsq[13]``
+free_ output ports          +101.7       ``u_merge.free_valid[5]``
+free_ input ports           +50.3        ``free_credit[3]`` to ``u_merge.credit_cap[2]``
+disp_ input ports           +39.6        ``disp_valid[3]`` to ``u_dispatch.in_size[2]``
+whole top                   +8.9         (the flow's placement report)
+==========================  ===========  ==================================================
+
+84,426 cells, 14.03% SLVT; global route of the placed top left 142 tracks
+of overflow on 137 gcell edges, none short of tracks (the released top:
+209 at this band). The merge restructure (T2) was not tried: the merge
+rank has +22.1 ps here, the same margin as the rest, so placement shows
+no gain for it to bring.
+
+After the tree and at global route
+----------------------------------
+
+``make grt-top-1300`` (tree and its repair, then global route):
+
+==========================  ===========  ===========
+Group, setup at SS          After tree   Global route
+==========================  ===========  ===========
+merge rank                  +7.5         -4.4
+cycle-0 decode (res_)       -13.5        -13.6
+other resolution registers  -13.5        -17.9
+dispatch write masks        +86.8        +13.2
+broadcast to the banks      +29.9        -39.0
+lsu_ output ports           +180.0       +190.3
+free_ output ports          +57.8        +52.4
+whole top                   -13.5        -39.0 (TNS -1,171.5)
+hold at FF                  -3.0         -11.6
+cells, SLVT                 87,128, 18.18%
+==========================  ===========  ===========
+
+After the tree only the cycle-0 decode misses (T3): ``res_br_tag[7]`` to
+``u_resolve.kill_match_q[1]`` arrives in 176 ps after its 500 ps input
+delay, all SLVT, and the register's clock comes 58.3 ps before the tree's
+mean arrival, to which the port budget counts (388.5 against 446.8 ps at
+SS), while the register's own outputs have 114 ps to spare. For
+comparison, the released top read -19.8 ps at global route and +10.3 ps
+after its routed repair.
