@@ -66,6 +66,19 @@ CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) build/rob_bank/gated/rev1250/rob_bank.le
 export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
 endif
 
+# CHECK_STAGE=r1300 takes release 1.3: the 1.30 GHz bank and top, routed
+# and with their extracted parasitics, at 769.2 ps (flow/r1300.mk)
+ifeq ($(CHECK_STAGE),r1300)
+CHECK_DEF_rob_bank ?= build/rob_bank/r1300/final.def
+CHECK_SPEF_rob_bank ?= build/rob_bank/r1300/rob_bank.spef
+CHECK_DEF_rob_top ?= build/rob_top/r1300/final.def
+CHECK_SPEF_rob_top ?= build/rob_top/r1300/rob_top.spef
+CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) build/rob_bank/r1300/rob_bank.lef
+CHECK_PARASITICS ?= extracted
+CHECK_CLOCKS ?= propagated
+export CORE_PERIOD_PS = 769.2
+endif
+
 CHECK_DEF_rob_bank ?= build/rob_bank/$(CHECK_STAGE).def
 CHECK_DEF_rob_top ?= build/rob_top/$(CHECK_STAGE).def
 CHECK_NETLIST_rob_bank ?= $(CHECK_WORK)/rob_bank.v

@@ -50,7 +50,7 @@ handoff_files = $(call handoff_parts,$(1),$(2)) $(1)/$(2)_TT.lib $(1)/$(2)_FF.li
 
 ## assembly
 
-handoff_label = $(if $(findstring 1200,$(1)),1.20,1.25) GHz$(if $(findstring release-1.2,$(1)), of release 1.2)
+handoff_label = $(if $(findstring 1300,$(1)),1.30,$(if $(findstring 1200,$(1)),1.20,1.25)) GHz$(if $(findstring release-1.2,$(1)), of release 1.2)$(if $(findstring release-1.3,$(1)), of release 1.3)
 
 # $(call handoff_set,LEVEL,REVISION,FILES,GDS,DEF,NETLIST,SPEF): a fresh set
 define handoff_set
@@ -222,3 +222,4 @@ $(GATED_TOP)/rob_top_scan.txt: $(GATED_TOP)/final.gds $(GATED_BANK)/rob_bank_sca
 
 $(GATED_TOP_1250)/rob_top_scan.txt: $(GATED_TOP_1250)/final.gds $(GATED_BANK_1250)/rob_bank_scan.txt scripts/scan_chains.tcl
 	$(call handoff_scan,$(TOP_ROUND)/final.def,$(GATED_BANK_1250)/rob_bank.lef,rob_bank=$(GATED_BANK_1250)/rob_bank_scan.txt)
+

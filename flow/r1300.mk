@@ -10,13 +10,19 @@
 # and files, and nothing here is read by their stages.
 
 .PHONY: r1300 bank-1300 views-bank-1300 synth-top-1300 place-top-1300 cts-top-1300 \
-        grt-top-1300 route-top-1300 final-top-1300 views-top-1300 view-periods view-periods-case \
+        grt-top-1300 route-top-1300 final-top-1300 eco-top-1300 views-top-1300 view-periods view-periods-case \
         early-top-1300
 
 R1300_PERIOD_PS := 769.2
-R1300_VARIANT := r1300
+# The flow variants of the bank and the top; another top variant (make
+# R1300_VARIANT=NAME) lays out a trial beside the committed one, in
+# build/rob_top/NAME
+R1300_BANK_VARIANT := r1300
+R1300_VARIANT ?= r1300
+R1300_VARIANT_rob_bank := $(R1300_BANK_VARIANT)
+R1300_VARIANT_rob_top := $(R1300_VARIANT)
 R1300_BANK := build/rob_bank/r1300
-R1300_TOP := build/rob_top/r1300
+R1300_TOP := build/rob_top/$(R1300_VARIANT)
 R1300_SYNTH := build/rob_top_1300
 
 # Cores of each level's runs, fixed so that runs repeat exactly: the bank's
@@ -31,8 +37,8 @@ r1300: $(R1300_BANK)/rob_bank_SS.lib $(R1300_TOP)/rob_top_SS.lib
 ## the bank: a timing ECO round on the routed gated bank
 
 R1300_BANK_START := $(call layout_work,rob_bank)/results/asap7/rob_bank/$(GATE_VARIANT)
-R1300_BANK_RESULTS := $(call layout_work,rob_bank)/results/asap7/rob_bank/$(R1300_VARIANT)
-R1300_BANK_REPORTS := $(call layout_work,rob_bank)/reports/asap7/rob_bank/$(R1300_VARIANT)
+R1300_BANK_RESULTS := $(call layout_work,rob_bank)/results/asap7/rob_bank/$(R1300_BANK_VARIANT)
+R1300_BANK_REPORTS := $(call layout_work,rob_bank)/reports/asap7/rob_bank/$(R1300_BANK_VARIANT)
 
 # The round repairs setup to 10 ps at 769.2 ps at SS in the router's own
 # reading, so that the views' minimum period has room below the clock (T1 in
@@ -47,7 +53,7 @@ R1300_BANK_ECO := ECO_START_DB=$(R1300_BANK_START)/6_1_fill.odb ECO_START_SPEF=$
 # r1300 variant, with the bin's clock in the constraints
 define r1300_flow
 CORE_PERIOD_PS=$(R1300_PERIOD_PS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(call layout_work,$(1)) FLOW_VARIANT=$(R1300_VARIANT) NUM_CORES=$(R1300_CORES_$(1)) \
+  WORK_HOME=$(call layout_work,$(1)) FLOW_VARIANT=$(R1300_VARIANT_$(1)) NUM_CORES=$(R1300_CORES_$(1)) \
   OPENROAD_EXE=$(OPENROAD_EXE) $(3) $(2)
 endef
 
@@ -153,7 +159,13 @@ R1300_BANK_VIEWS := $(foreach c,SS TT FF,$(R1300_BANK)/rob_bank_$(c).lib) $(R130
 # bank and the load-store output registers held in the south band through
 # global placement (T4, flow/r1300/lsu_band.tcl); the hooks then go on
 # with the released top's port buffer settings and chain stitch.
-R1300_TOP_SETTINGS := BANK_VIEWS=$(CURDIR)/$(R1300_BANK) \
+#
+# The top's clock gates go to the tree's threshold ahead of global
+# placement (flow/r1300/gate_size.tcl): the RTL's ICGx1 in RVT slows 2.4
+# times from FF to SS against the tree's 1.45, which moved the gated
+# registers against the others from corner to corner (runs/release-1.3.rst).
+R1300_GATE_SIZE := R1300_GATE_FROM=ICGx1_ASAP7_75t_R R1300_GATE_TO=ICGx2_ASAP7_75t_L
+R1300_TOP_SETTINGS := BANK_VIEWS=$(CURDIR)/$(R1300_BANK) $(R1300_GATE_SIZE) \
   PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/r1300/lsu_band_pre.tcl LSU_BAND_PORT_TCL=$(PORT_BUFFER_SETTINGS_TCL) \
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/r1300/lsu_band_post.tcl LSU_BAND_NEXT_TCL=$(CURDIR)/flow/common/scan_insert.tcl
 
@@ -186,8 +198,11 @@ R1300_TOP_INPUTS := $(R1300_SYNTH)/synth.v $(TOP_SETTINGS) $(wildcard flow/rob_t
   flow/common/group_paths.tcl $(PLACE_SCRIPTS) \
   $(R1300_BANK_VIEWS)
 
+# The place stamp holds the top's settings here as text as well
 $(R1300_TOP)/stamps/place: FORCE $(R1300_SYNTH)/synth.v $(R1300_BANK)/rob_bank_SS.lib
-	$(call layout_stamp,$(R1300_TOP_INPUTS))
+	@mkdir -p $(@D)
+	@{ $(LAYOUT_VERSION); echo '$(R1300_TOP_SETTINGS)'; sha256sum $(R1300_TOP_INPUTS); } > $@.new$$$$; \
+	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 $(R1300_TOP)/stamps/cts: FORCE $(R1300_TOP_RESULTS)/3_place.odb
 	$(call layout_stamp,$(R1300_TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS))
 $(R1300_TOP)/stamps/grt: FORCE $(R1300_TOP_RESULTS)/4_cts.odb
@@ -201,7 +216,6 @@ $(R1300_TOP)/stamps/final: FORCE $(R1300_TOP_RESULTS)/5_route.odb
 # unit at SS, with the threshold mix (runs/release-1.3.rst)
 place-top-1300: $(R1300_TOP_RESULTS)/3_place.odb
 $(R1300_TOP_RESULTS)/3_place.odb: $(R1300_TOP)/stamps/place
-	rm -rf $(R1300_TOP_RESULTS) $(R1300_TOP_REPORTS) $(R1300_TOP_LOGS)
 	mkdir -p $(R1300_TOP_RESULTS)
 	cp $(R1300_SYNTH)/synth.v $(R1300_TOP_RESULTS)/1_2_yosys.v
 	cp constraints/rob_top.sdc $(R1300_TOP_RESULTS)/1_2_yosys.sdc
@@ -233,26 +247,73 @@ $(R1300_TOP_RESULTS)/5_route.odb: $(R1300_TOP)/stamps/route
 	$(call r1300_top_report,5_route)
 	$(call r1300_top_groups,5_route)
 
-final-top-1300: $(R1300_TOP)/final.gds
-$(R1300_TOP)/final.gds: $(R1300_TOP)/stamps/final
-	$(call r1300_top,do-finish do-gds,)
-	cp $(R1300_TOP_RESULTS)/6_final.def $(R1300_TOP)/final.def
-	cp $(R1300_TOP_RESULTS)/6_final.v $(R1300_TOP)/rob_top.v
-	cp $(R1300_TOP_RESULTS)/6_final.spef $(R1300_TOP)/rob_top.spef
-	cp $(R1300_TOP_RESULTS)/6_final.gds $@
+# The routed top's final stage (fill, the flow's final report), from which
+# its timing ECO round starts
+$(R1300_TOP_RESULTS)/6_final.odb: $(R1300_TOP)/stamps/final
+	$(call r1300_top,do-finish,)
+
+
+## the top: a timing ECO round on the routed top
+
+# The last violations go by a round of flow/eco/round.tcl on the routed
+# top, as the 1.25 GHz top's rounds: threshold swaps, then sizing and
+# buffering, then hold, on the flow's extraction at 769.2 ps. Setup is
+# repaired to 10 ps, as in the 1.25 GHz rounds. Hold is repaired to 6 ps:
+# with 2 ps, sign-off read the round's layout (+2.0 ps of hold at FF in the
+# round's own reading) at -1.5 ps, 3.5 ps worse, on the resolution port's
+# inputs (runs/release-1.3.rst). FLOW_VARIANT r1300eco holds the round, and
+# its final stage gives the top's files.
+R1300_ECO_VARIANT := $(R1300_VARIANT)eco
+R1300_ECO_RESULTS := $(R1300_TOP_WORK)/results/asap7/rob_top/$(R1300_ECO_VARIANT)
+R1300_ECO_REPORTS := $(R1300_TOP_WORK)/reports/asap7/rob_top/$(R1300_ECO_VARIANT)
+R1300_TOP_ECO := ECO_START_DB=$(R1300_TOP_RESULTS)/6_1_fill.odb ECO_START_SPEF=$(R1300_TOP_RESULTS)/6_final.spef \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_VT_SUFFIXES="_R _L _SL" ECO_VT_PASSES=4 ECO_SLVT_LIMIT=25 \
+  ECO_REROUTE_HALO=1 ECO_ENDPOINTS=
+
+# $(call r1300_eco,TARGETS,SETTINGS): the stock flow on the round's variant
+define r1300_eco
+CORE_PERIOD_PS=$(R1300_PERIOD_PS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rob_top/config.mk \
+  WORK_HOME=$(R1300_TOP_WORK) FLOW_VARIANT=$(R1300_ECO_VARIANT) NUM_CORES=$(R1300_CORES_rob_top) \
+  OPENROAD_EXE=$(OPENROAD_EXE) $(R1300_TOP_SETTINGS) $(2) $(1)
+endef
+
+$(R1300_TOP)/stamps/eco: FORCE $(R1300_TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	@{ $(LAYOUT_VERSION); echo '$(R1300_PERIOD_PS) $(R1300_TOP_ECO)'; \
+	  sha256sum $(R1300_TOP_RESULTS)/6_1_fill.odb $(R1300_TOP_RESULTS)/6_final.spef flow/eco/round.tcl \
+	    $(ECO_TOOL_FILES) scripts/eco_count.tcl $(R1300_BANK_VIEWS); } > $@.new$$$$; \
+	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
+
+eco-top-1300 final-top-1300: $(R1300_TOP)/final.gds
+$(R1300_TOP)/final.gds: $(R1300_TOP)/stamps/eco
+	rm -rf $(R1300_ECO_RESULTS)
+	$(call r1300_eco,run RUN_SCRIPT=$(CURDIR)/flow/eco/round.tcl RUN_LOG_NAME_STEM=eco_round,$(R1300_TOP_ECO))
+	$(call r1300_eco,do-finish do-gds,)
+	LAYOUT_ODB=$(R1300_TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(CURDIR)/$(R1300_TOP)/routed.def \
+	  $(OPENROAD_EXE) -exit flow/common/write_def.tcl > $(R1300_TOP)/routed_def.log 2>&1
+	cp $(R1300_ECO_RESULTS)/6_final.def $(R1300_TOP)/final.def
+	cp $(R1300_ECO_RESULTS)/6_final.v $(R1300_TOP)/rob_top.v
+	cp $(R1300_ECO_RESULTS)/6_final.spef $(R1300_TOP)/rob_top.spef
+	cp $(R1300_ECO_REPORTS)/eco_round.txt $(R1300_TOP)/eco_round.txt
+	tclsh scripts/eco_count.tcl $(R1300_TOP)/routed.def $(R1300_TOP)/final.def \
+	  $(ECO_CHANGE_LIMIT) "$(ECO_UNCOUNTED)" $(R1300_TOP)/count.txt "rob_top at 1.30 GHz, ECO round"
+	$(call r1300_eco,run RUN_SCRIPT=$(CURDIR)/flow/common/group_paths.tcl RUN_LOG_NAME_STEM=groups_6_final,\
+	  GROUP_STAGE=6_final GROUP_REPORT=$(R1300_ECO_REPORTS)/groups_6_final.txt GROUP_SPEF=$(R1300_ECO_RESULTS)/6_final.spef)
+	cp $(R1300_ECO_REPORTS)/groups_6_final.txt $(R1300_TOP)/groups_6_final.txt
+	cp $(R1300_ECO_RESULTS)/6_final.gds $@
 
 # The top's views read the 1.30 GHz bank's view of the same corner
 # $(call r1300_top_view,CORNER,FLOW_CORNER,SETTINGS)
 define r1300_top_view
-$(call r1300_top,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1),\
+$(call r1300_eco,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1),\
   CORNER=$(2) VIEW_CORNER=$(1) TIMING_VIEW=1 SIGNOFF_MODE=func \
-  VIEW_DATABASE=$(R1300_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(R1300_TOP_RESULTS)/6_final.spef \
+  VIEW_DATABASE=$(R1300_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(R1300_ECO_RESULTS)/6_final.spef \
   VIEW_LIBERTY=$(CURDIR)/$(R1300_TOP)/rob_top_$(1).lib ADDITIONAL_LIBS=$(CURDIR)/$(R1300_BANK)/rob_bank_$(1).lib $(3))
 endef
 
 views-top-1300: $(R1300_TOP)/rob_top_SS.lib
 $(R1300_TOP)/views.stamp: FORCE $(R1300_TOP)/final.gds
-	$(call layout_stamp,$(R1300_TOP_RESULTS)/6_final.odb $(R1300_TOP_RESULTS)/6_final.spef $(VIEW_SCRIPTS) \
+	$(call layout_stamp,$(R1300_ECO_RESULTS)/6_final.odb $(R1300_ECO_RESULTS)/6_final.spef $(VIEW_SCRIPTS) \
 	  $(R1300_BANK_VIEWS))
 $(R1300_TOP)/rob_top_SS.lib: $(R1300_TOP)/views.stamp
 	$(call r1300_top_view,FF,BC,)
@@ -306,3 +367,53 @@ check-1300:
 	  echo "$$name: $$(tail -1 build/runs/check_$$name.log)"; \
 	done; \
 	exit $$status
+
+
+## hand-off sets of release 1.3
+
+# The bin's bank and top, in build/handoff/release-1.3/1300, assembled as
+# flow/handoff.mk assembles the others
+
+.PHONY: handoff-1300 handoff-bank-1300 handoff-top-1300
+
+handoff-1300: handoff-bank-1300 handoff-top-1300
+handoff: handoff-1300
+
+R1300_HANDOFF := release-1.3/1300
+
+# $(call handoff_r1300,SET,LEVEL): the bank's ECO round record and count,
+# or the top's stage reports, with the scripts of release 1.3
+define handoff_r1300
+mkdir -p $(1)/r1300
+$(if $(filter rob_bank,$(2)),cp $(R1300_BANK)/eco_round.txt $(1)/r1300/eco_round_report.txt && \
+  cp $(R1300_BANK)/count.txt $(1)/r1300/eco_round_count.txt,\
+  cp $(R1300_TOP_REPORTS)/groups_3_place.txt $(R1300_TOP_REPORTS)/groups_5_route.txt $(R1300_TOP_REPORTS)/5_route.txt $(1)/r1300/)
+cp --parents flow/r1300.mk flow/r1300/*.tcl flow/eco/round.tcl $(1)/r1300/
+endef
+
+handoff-bank-1300: $(call handoff_parts,$(R1300_BANK),rob_bank)
+	$(call handoff_set,rob_bank,$(R1300_HANDOFF),$(call handoff_files,$(R1300_BANK),rob_bank),$(R1300_BANK)/final.gds,\
+	  $(R1300_BANK)/final.def,$(R1300_BANK)/rob_bank.v,$(R1300_BANK)/rob_bank.spef)
+	$(call handoff_r1300,build/handoff/$(R1300_HANDOFF)/rob_bank,rob_bank)
+	$(call handoff_close,rob_bank,$(R1300_HANDOFF),rob_bank_1300,the gated bank after its timing ECO round at 769.2 ps ($(R1300_BANK)),$(R1300_BANK)/final.gds $(R1300_BANK)/final.def)
+
+handoff-top-1300: $(call handoff_parts,$(R1300_TOP),rob_top)
+	$(call handoff_set,rob_top,$(R1300_HANDOFF),$(call handoff_files,$(R1300_TOP),rob_top),$(R1300_TOP)/final.gds,\
+	  $(R1300_TOP)/final.def,$(R1300_TOP)/rob_top.v,$(R1300_TOP)/rob_top.spef)
+	$(call handoff_r1300,build/handoff/$(R1300_HANDOFF)/rob_top,rob_top)
+	$(call handoff_close,rob_top,$(R1300_HANDOFF),rob_top_1300,the top laid out again at 769.2 ps ($(R1300_TOP)),$(R1300_TOP)/final.gds $(R1300_TOP)/final.def)
+
+$(R1300_BANK)/rob_bank_func.sdc $(R1300_BANK)/rob_bank_shift.sdc: $(R1300_BANK)/rob_bank_%.sdc: \
+    $(R1300_BANK)/rob_bank_SS.lib constraints/rob_bank.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_bank,$*,$(R1300_BANK)/final.def,$(R1300_BANK)/rob_bank.spef,$(R1300_PERIOD_PS),$(REGFILE_LEF),)
+
+$(R1300_TOP)/rob_top_func.sdc $(R1300_TOP)/rob_top_shift.sdc: $(R1300_TOP)/rob_top_%.sdc: \
+    $(R1300_TOP)/rob_top_SS.lib constraints/rob_top.sdc scripts/effective_sdc.tcl
+	$(call handoff_sdc,rob_top,$*,$(R1300_TOP)/final.def,$(R1300_TOP)/rob_top.spef,$(R1300_PERIOD_PS),\
+	  $(R1300_BANK)/rob_bank.lef,$(R1300_BANK)/rob_bank_)
+
+$(R1300_BANK)/rob_bank_scan.txt: $(R1300_BANK)/final.gds scripts/scan_chains.tcl
+	$(call handoff_scan,$(R1300_BANK)/final.def,$(REGFILE_LEF),)
+
+$(R1300_TOP)/rob_top_scan.txt: $(R1300_TOP)/final.gds $(R1300_BANK)/rob_bank_scan.txt scripts/scan_chains.tcl
+	$(call handoff_scan,$(R1300_TOP)/final.def,$(R1300_BANK)/rob_bank.lef,rob_bank=$(R1300_BANK)/rob_bank_scan.txt)

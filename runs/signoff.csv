@@ -27,6 +27,20 @@ rob_bank_1250,setup_slack_ns,0.036116
 rob_bank_1250,synth_cells,17073
 rob_bank_1250,timed_endpoints,17036
 rob_bank_1250,wire_length_um,116094
+rob_bank_1300,bench_bank_free_per_kcycle,963
+rob_bank_1300,bench_cycles,2343
+rob_bank_1300,cell_area_um2,2970.78
+rob_bank_1300,core_area_um2,5694.42
+rob_bank_1300,die_area_um2,5767.85
+rob_bank_1300,excepted_endpoints,0
+rob_bank_1300,exceptions,2
+rob_bank_1300,hold_slack_ns,0.009234
+rob_bank_1300,period_ns,0.7692
+rob_bank_1300,power_mw,19.1395
+rob_bank_1300,setup_slack_ns,0.020605
+rob_bank_1300,synth_cells,16922
+rob_bank_1300,timed_endpoints,17044
+rob_bank_1300,wire_length_um,116171
 rob_bank_gated,bench_bank_free_per_kcycle,963
 rob_bank_gated,bench_cycles,2343
 rob_bank_gated,cell_area_um2,2970.78

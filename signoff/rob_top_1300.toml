@@ -10,6 +10,11 @@ design = "designs/rob_top_gated.json"
 # every tool's time-out is doubled
 patience = 6
 
+# The top's flow variant (R1300_VARIANT in flow/r1300.mk); -D variant=NAME
+# judges a trial laid out beside it
+[vars]
+variant = "r1300"
+
 # The constraints give the core clock CORE_PERIOD_PS; the port budgets in
 # them are shares of it, and the crossings' bound is the core period where
 # that is under 800 ps. Scan shift stays at 100 MHz.
@@ -52,8 +57,8 @@ reason = "new stepping of the top at 769.2 ps in the released floorplan: synthes
 
 [files]
 synth = "build/rob_top_1300/synth.v"
-def = "build/rob_top/r1300/final.def"
-gds = "build/rob_top/r1300/final.gds"
+def = "build/rob_top/$variant/final.def"
+gds = "build/rob_top/$variant/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
