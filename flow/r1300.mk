@@ -258,17 +258,29 @@ $(R1300_TOP_RESULTS)/6_final.odb: $(R1300_TOP)/stamps/final
 # The last violations go by a round of flow/eco/round.tcl on the routed
 # top, as the 1.25 GHz top's rounds: threshold swaps, then sizing and
 # buffering, then hold, on the flow's extraction at 769.2 ps. Setup is
-# repaired to 10 ps, as in the 1.25 GHz rounds. Hold is repaired to 6 ps:
-# with 2 ps, sign-off read the round's layout (+2.0 ps of hold at FF in the
-# round's own reading) at -1.5 ps, 3.5 ps worse, on the resolution port's
-# inputs (runs/release-1.3.rst). FLOW_VARIANT r1300eco holds the round, and
-# its final stage gives the top's files.
+# repaired to 10 ps and hold to 2 ps, as in the 1.25 GHz rounds. Sign-off
+# read that layout's hold (+2.0 ps at FF in the round's reading) at -1.5 ps,
+# 3.5 ps worse, on the resolution port's inputs, whose setup and hold meet
+# on the same registers: repaired to 6 ps, the repair took 10 ps of setup
+# there with 632 cells and gained no hold (runs/release-1.3.rst). So the
+# round then pads each end under 6 ps of hold with one SLVT BUFx2 (about 6
+# ps at FF and 12 at SS), where the end has 25 ps of setup or more.
+# Sign-off still found four ends of the resolution port 0.6 to 1.6 ps short
+# of hold at FF that the round read at +2.0 to +3.0 ps, with +7.1 ps of
+# setup for the whole top. Each of them takes the latest and shortest
+# branch into the end, a compare of one kill tag bit, whose own paths have
+# over 30 ps of setup, while the end's setup is set by another bit: each
+# gets a pad where its shortest path still has 25 ps of setup
+# (flow/eco/r1300_hold_ends.txt). FLOW_VARIANT r1300eco holds
+# the round, and its final stage gives the top's files.
 R1300_ECO_VARIANT := $(R1300_VARIANT)eco
 R1300_ECO_RESULTS := $(R1300_TOP_WORK)/results/asap7/rob_top/$(R1300_ECO_VARIANT)
 R1300_ECO_REPORTS := $(R1300_TOP_WORK)/reports/asap7/rob_top/$(R1300_ECO_VARIANT)
 R1300_TOP_ECO := ECO_START_DB=$(R1300_TOP_RESULTS)/6_1_fill.odb ECO_START_SPEF=$(R1300_TOP_RESULTS)/6_final.spef \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_VT_SUFFIXES="_R _L _SL" ECO_VT_PASSES=4 ECO_SLVT_LIMIT=25 \
-  ECO_REROUTE_HALO=1 ECO_ENDPOINTS=
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2 ECO_VT_SUFFIXES="_R _L _SL" ECO_VT_PASSES=4 ECO_SLVT_LIMIT=25 \
+  ECO_REROUTE_HALO=1 ECO_ENDPOINTS= \
+  ECO_HOLD_PAD_TARGET=6 ECO_HOLD_PAD_SETUP=25 ECO_HOLD_PAD_CELL=BUFx2_ASAP7_75t_SL \
+  ECO_HOLD_ENDS=$(CURDIR)/flow/eco/r1300_hold_ends.txt
 
 # $(call r1300_eco,TARGETS,SETTINGS): the stock flow on the round's variant
 define r1300_eco
@@ -281,7 +293,7 @@ $(R1300_TOP)/stamps/eco: FORCE $(R1300_TOP_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	@{ $(LAYOUT_VERSION); echo '$(R1300_PERIOD_PS) $(R1300_TOP_ECO)'; \
 	  sha256sum $(R1300_TOP_RESULTS)/6_1_fill.odb $(R1300_TOP_RESULTS)/6_final.spef flow/eco/round.tcl \
-	    $(ECO_TOOL_FILES) scripts/eco_count.tcl $(R1300_BANK_VIEWS); } > $@.new$$$$; \
+	    flow/eco/r1300_hold_ends.txt $(ECO_TOOL_FILES) scripts/eco_count.tcl $(R1300_BANK_VIEWS); } > $@.new$$$$; \
 	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 eco-top-1300 final-top-1300: $(R1300_TOP)/final.gds

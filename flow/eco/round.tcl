@@ -318,6 +318,86 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
+# Hold pads, only where ECO_HOLD_PAD_TARGET is given (release 1.3's top):
+# each end whose hold at the fast corner is under the target gets one
+# ECO_HOLD_PAD_CELL before it, where its setup slack is at least
+# ECO_HOLD_PAD_SETUP; the others are counted and left. Unlike the repair
+# above, it pads no end whose setup it would take.
+if {[info exists ::env(ECO_HOLD_PAD_TARGET)] && $::env(ECO_HOLD_PAD_TARGET) ne ""} {
+  set pads 0
+  set pads_left 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_PAD_TARGET) -scene fast] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {[get_property $pin is_port] || $setup eq "INF" || $setup < $::env(ECO_HOLD_PAD_SETUP)} {
+      puts [format "eco: hold pad left at %s (hold %.1f, setup %s)" $name [get_property $path slack] $setup]
+      incr pads_left
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_PAD_CELL) -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+    incr pads
+  }
+  puts "eco: $pads hold pads of $::env(ECO_HOLD_PAD_CELL), $pads_left ends left"
+  figure hold_pads $pads
+  figure hold_pads_left $pads_left
+  report_slack padded
+}
+
+# Named hold ends, only where ECO_HOLD_ENDS names a file (release 1.3's
+# top): ends that sign-off finds short of hold but the round's own timing
+# does not, an instance pin first on each line. Each gets one
+# ECO_HOLD_PAD_CELL on its shortest path at the pin nearest the end through
+# which every path still has ECO_HOLD_PAD_SETUP of setup, so that the pad
+# delays the short branch and not the end's latest one.
+if {[info exists ::env(ECO_HOLD_ENDS)] && $::env(ECO_HOLD_ENDS) ne ""} {
+  set end_pads 0
+  set ends_left 0
+  set handle [open $::env(ECO_HOLD_ENDS)]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    set name [lindex [string trim $line] 0]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    set end [get_pins -quiet $name]
+    if {$end eq ""} {
+      puts "eco: named hold end $name is not in this level"
+      incr ends_left
+      continue
+    }
+    set path [lindex [find_timing_paths -to $end -path_delay min -scene fast] 0]
+    set where ""
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup >= $::env(ECO_HOLD_PAD_SETUP)} {
+        set where $pin
+        break
+      }
+    }
+    if {$where eq ""} {
+      puts "eco: named hold end $name: no pin on its shortest path with room for a pad"
+      incr ends_left
+      continue
+    }
+    puts [format "eco: named hold end %s: pad before %s (setup through it %.1f)" $name \
+      [get_full_name $where] [get_property $where slack_max]]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_PAD_CELL) -load_pins [list $where] -buffer_name hold_end_pad \
+      -net_name hold_end_pad
+    incr end_pads
+  }
+  figure hold_ends_file $::env(ECO_HOLD_ENDS)
+  figure hold_end_pads $end_pads
+  figure hold_ends_left $ends_left
+  report_slack ends_padded
+}
+
 
 ## placement of new and resized cells
 
