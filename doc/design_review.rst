@@ -347,6 +347,75 @@ answered. The ECO's own figures are in the run record of the gated bank.
      - ``make equiv-patch``, and ``make macro-clocks`` (each macro clock
        edge against an access, on both benches' workloads).
 
+Release 1.3: the 1.30 GHz bin
+------------------------------
+
+Release 1.3's plan (a timing ECO round on the gated bank, and the top
+synthesized and laid out again in the released floorplan at 769.2 ps) was
+reviewed once before the work, by reading, against the released run
+records. Its five serious findings (T1 to T5) were fixed in the plan.
+Each row gives the run that covers it; the figures are in the run record of
+release 1.3 (runs/release-1.3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - T1
+     - The gated bank's SS view states a minimum period of 770.9 ps, so
+       the top's minimum-period check fails on all eight bank clock pins
+       at 769.2 ps, although the bank's own sign-off reading passes.
+     - serious
+     - A timing ECO round on the routed gated bank at 769.2 ps to 10 ps of
+       setup in the router's reading (22 threshold swaps, no cell added or
+       moved), and views written at 769.2 ps: 758.8 ps at SS.
+     - ``make view-periods`` (each view's minimum period against the
+       clock; fails on the gated bank's own view and on
+       ``make view-periods-case``), the top's slack check at sign-off.
+   * - T2
+     - The merge restructure's gain was measured on the merge alone at
+       520 ps; in the full synthesis it was no better than the frozen rank.
+     - serious
+     - Not put in: at placement the merge rank had +22.1 ps at 769.2 ps, as
+       much as the other groups, so placement shows no gain for it.
+     - The placed trial's path groups (``groups_3_place.txt``) and the
+       routed ones.
+   * - T3
+     - The cycle-0 decode at the resolution port has 244.2 ps after its
+       65% input delay and had +3 to +11 ps at 800 ps, so about -8 to
+       0 ps at 769.2 ps.
+     - serious
+     - Three attempts without the decode stage (below and in the run
+       record): the layout alone; the top's clock gates in the tree's
+       threshold; hold pads and named hold ends from sign-off's reading.
+       The registered decode stage was not tried, since the last misses
+       were hold at FF on these inputs, which a stage would not move.
+     - The top's slack check at sign-off (``rob_top_1300``), and the
+       path groups of each stage.
+   * - T4
+     - Flat timing reads the ``lsu_`` outputs 73.6 ps earlier than
+       sign-off; at 769.2 ps they would miss by about 12 ps, unseen by
+       the flow.
+     - serious
+     - The ``lsu_`` output registers, their inverters and their clock gate
+       are held in the south band beside their ports through global
+       placement (``flow/r1300/lsu_band.tcl``), so the long wire ends at a
+       register.
+     - The ``lsu_ports`` group at each stage (+187.8 ps after the round)
+       and the top's slack check at sign-off.
+   * - T5
+     - CI takes 23 to 28 minutes, one step at a time, and a second top
+       flow does not fit in the rest.
+     - serious
+     - The two top flows run side by side (``ci-levels``); one top flow
+       peaks at 2.4 GB and takes about 4 minutes at 8 cores here.
+     - The run table's CI row of release 1.3.
+
 Protocol models
 ---------------
 

@@ -149,3 +149,105 @@ mean arrival, to which the port budget counts (388.5 against 446.8 ps at
 SS), while the register's own outputs have 114 ps to spare. For
 comparison, the released top read -19.8 ps at global route and +10.3 ps
 after its routed repair.
+
+Three attempts at the resolution port
+-------------------------------------
+
+Each attempt was routed, taken through the top's timing ECO round
+(``flow/eco/round.tcl`` at 769.2 ps, setup repaired to 10 ps and hold to
+2 ps) and judged by sign-off's slack check (``signoff run
+signoff/rob_top_1300.toml --only slack``); trials ran as variants beside
+the committed one (``make final-top-1300 R1300_VARIANT=NAME``, judged with
+``-D variant=NAME``).
+
+**Attempt 1, the layout alone** (the released top's settings, the
+``lsu_`` registers in the south band). Routed: +2.6 ps of setup and
+-4.7 ps of hold at FF in the stage report, no router violation, 88,336
+cells, 17.98% SLVT. The round read -4.2 and -10.9 ps, and left -0.0 and
+-5.1 ps (261 cells added, 360 resized, 46 threshold swaps). Sign-off:
+setup **-12.3 ps** (56 endpoints, 218.6 ps in all) and hold -0.6 ps (2
+endpoints), all at the resolution port's inputs, ``res_br_tag[5]`` to
+``u_resolve.kill_same_q[1]`` the worst.
+
+Cause, from the paths: the port budgets count from the register nearest
+the mean clock arrival at every corner, and that register was
+``u_merge.lsu_exc[19]``, behind one of the top's 24 clock gates. The RTL
+instantiates ``ICGx1_ASAP7_75t_R``, whose delay grows 2.4 times from FF to
+SS (13.2 to 31.9 ps here), against 1.45 times for the tree's LVT
+``BUFx12f``. So the gated registers moved against the free ones from one
+corner to the other: ``kill_same_q[1]``'s clock came 43.6 ps before the
+reference at SS and 45.6 ps after it at FF. The input window lost at both
+ends, setup at SS and hold at FF on the same registers, and the round
+could only trade one for the other.
+
+**Attempt 2, the clock gates in the tree's threshold.** Ahead of global
+placement the 24 gates go from ``ICGx1_ASAP7_75t_R`` to
+``ICGx2_ASAP7_75t_L`` (``flow/r1300/gate_size.tcl``), so that the tree is
+built on delays that scale like its own. After the tree -8.1 ps (TNS
+-17.6 ps, against -13.5 and -85.6 ps), at global route -54.8 ps (TNS
+-842.1 ps, against -1,171.5 ps), routed +10.2 ps and +1.2 ps, with 13.73%
+SLVT. The round left +3.2 ps and +2.0 ps (87 cells added, 46 resized).
+Sign-off: setup **+8.0 ps**, hold **-1.5 ps** at FF (7 endpoints, 5.4 ps
+in all), from ``res_kill_tag`` to ``kill_same_q`` and ``kill_hot_q``.
+Sign-off read hold 3.5 ps worse than the round. A round with hold
+repaired to 6 ps instead took setup to -0.0 ps with 632 added cells and
+left hold at +0.0 ps: the worst hold ends are the ends whose setup binds,
+so the repair padded elsewhere; it was dropped.
+
+**Attempt 3, hold pads where setup has room.** On attempt 2's routed
+database the round pads each end under 6 ps of hold at FF with one SLVT
+``BUFx2`` (8.8 ps at FF, 17.7 ps at SS), where the end has 25 ps of setup
+or more: 32 pads, 11 ends left. Sign-off: +7.1 ps and -1.6 ps (4 endpoints,
+4.3 ps in all). Those four ends, which sign-off reads short and the round
+reads at +2.0 to +3.0 ps, are named in ``flow/eco/r1300_hold_ends.txt``.
+Taking the cell that drives each one threshold up gave +3.5 ps and -0.6 ps
+(one endpoint); the end's setup is set by another bit of the tag compare,
+so the slower last stage cost setup too, and that was dropped. Instead
+each named end gets a pad where its shortest path still has 25 ps of
+setup, on the one compare branch that sets its hold (``res_kill_tag[2]``
+into ``kill_same_q[2]`` had +33.0 ps of setup and +3.0 ps of hold, while
+``res_kill_tag[4]`` into the same end had -1.5 and +13.5 ps). The round
+then left +3.1 ps and +3.0 ps (123 cells added, 46 resized, 0.14% of the
+instances), and sign-off's slack check passed: figures below.
+
+The registered decode stage (T3's last resort) was not tried: after
+attempt 2 the misses were hold at FF on these inputs, which a stage at the
+port would not move, and attempt 3 met both.
+
+The project's checks on the routed levels
+-----------------------------------------
+
+``make check-targets scan-shift xprop flat-timing clock-report
+view-periods view-periods-case equiv-1300 CHECK_STAGE=r1300`` on the
+committed layouts (attempt 3):
+
+==========================  =====================================================
+Check                       Result
+==========================  =====================================================
+outline, channels, layers   pass; top SLVT 12,168 of 88,480 cells, 13.8%; bank 0.5%
+scan shift                  pass: 41,448 flops on 31 chains at the top, 4,144 on 3
+four-state reset            pass at both levels
+views' minimum period       pass: 758.8 ps (SS), 533.6 (TT), 419.8 (FF); the case
+                            at 771.2 ps fails as it must
+equivalence                 both EQUIVALENT (exit 0): the bank's ECO netlist and the
+                            new top's routed netlist against release 1.2's RTL
+flat timing, both levels    **FAIL**: setup -20.6 ps at SS (TNS -1,244.7 ps), on
+                            ``res_alloc_`` outputs; hold -21.1 ps at SS and -17.0 ps
+                            at FF, on ``res_`` inputs; shift setup passes
+clock report                **FAIL**: bank registers 35.0 ps before the top's on
+                            average at SS, budget 30 ps (release 1.1: 16.5 ps)
+==========================  =====================================================
+
+Flat timing counts port budgets from the register nearest the mean of all
+registers, the banks' 33,168 included, so banks clocked early pull its
+reference early, which sign-off, reading the banks through their views,
+does not see. The cause is the gated bank's view: its
+``max_clock_tree_path``, the bank's insertion delay to the tree builder, is
+now a register file's gated port clock, 202.0 ps at SS against the
+registers' 183.4 ps, so the tree clocked each bank about 18.5 ps early. A
+trial put one ``BUFx12f_ASAP7_75t_L`` before each bank's clock pin after
+the tree (variant ``r1300g``): the repair after the tree then met 628
+failing ends into the banks' scan inputs (-46.4 ps) and 76.9 ps of hold
+misses with 2,148 hold buffers and 4,190 threshold and size changes, and
+the top came to 37.4% SLVT, over the specification's 25%, so the round
+refused it. It was dropped; the miss is listed in signoff/pending.
