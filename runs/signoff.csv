@@ -103,6 +103,23 @@ rob_top_1250,setup_slack_ns,0.004387
 rob_top_1250,synth_cells,65343
 rob_top_1250,timed_endpoints,37110
 rob_top_1250,wire_length_um,975498
+rob_top_1300,bench_cycles,3543
+rob_top_1300,bench_dispatch_per_kcycle,7948
+rob_top_1300,bench_free_per_kcycle,7940
+rob_top_1300,bench_resolve_to_free_cycles,8
+rob_top_1300,cell_area_um2,11570.3
+rob_top_1300,core_area_um2,83371.9
+rob_top_1300,die_area_um2,83656.1
+rob_top_1300,excepted_endpoints,88
+rob_top_1300,exceptions,10
+rob_top_1300,hold_slack_ns,0.000162
+rob_top_1300,max_delays_ns,0.7692
+rob_top_1300,period_ns,0.7692
+rob_top_1300,power_mw,184.937
+rob_top_1300,setup_slack_ns,0.007036
+rob_top_1300,synth_cells,65416
+rob_top_1300,timed_endpoints,37110
+rob_top_1300,wire_length_um,978743
 rob_top_gated,bench_cycles,3543
 rob_top_gated,bench_dispatch_per_kcycle,7948
 rob_top_gated,bench_free_per_kcycle,7940
