@@ -28,6 +28,20 @@ Revision    ``clk``     Layout                          Sign-off configuration
                         timing ECO round                ``rob_top_gated_1250``
 ==========  ==========  ==============================  ===========================
 
+Release 1.3 adds a third bin at 1.30 GHz. It has the same ports, pins,
+pin order, outlines and function; its bank is release 1.2's gated bank after
+a timing ECO round, and its top is laid out again in the same floorplan.
+Release 1.3 is not released: its sign-off runs pass, but the project's flat
+timing across both levels and its clock report miss (1.30 GHz bin below,
+and the release note):
+
+==========  ==========  ==============================  ===========================
+Revision    ``clk``     Layout                          Sign-off configuration
+==========  ==========  ==============================  ===========================
+1.30 GHz    769.2 ps    the gated bank after its ECO    ``rob_bank_1300``,
+                        round; the top laid out again   ``rob_top_1300``
+==========  ==========  ==============================  ===========================
+
 These notes give what the core's integration must connect and guarantee. The
 ports themselves, and the cycle of every transfer, are in the Interfaces
 document. Sizes and the derivation of every budget are in the Floorplan
@@ -84,6 +98,29 @@ Bank ports                          Dir    1.20 GHz     1.25 GHz
 ``scan_*``, functional              both   486.7 ps     470.0 ps
 ``scan_*``, shift                   both   5,070 ps     5,070 ps
 ==================================  =====  ===========  ===========
+
+The 1.30 GHz bin
+~~~~~~~~~~~~~~~~
+
+The constraints keep the shares, so at 769.2 ps the port budgets outside
+the block are: ``disp_*`` and ``free_credit`` in 346.1 ps, ``disp_ready``,
+``disp_entry*`` and ``free_*`` out 384.6 ps, ``res_*`` in and
+``res_alloc_*`` out 500.0 ps, ``lsu_*`` out 307.7 ps, and the functional
+scan ports 384.6 ps; the ring's 4 ns and scan shift at 100 MHz are
+unchanged. The bank ports' budgets are the same cell and wire figures as in
+the other bins, and the bank's scan ports carry 454.6 ps. The crossings
+and the reset pins are bound to 769.2 ps, one core period, in place of
+800 ps.
+
+In this bin the ``lsu_*`` output registers stand in the south band beside
+their pins, so those outputs leave the block from a register next to the
+edge. At sign-off the top's setup slack is +7.0 ps and its hold +0.2 ps,
+the least of it at the ``res_`` inputs. The banks' registers come 35.0 ps
+before the top's on average at SS (16.5 ps in the 1.20 GHz layout), which
+is over the 30 ps that the bank port budgets allow; sign-off, through the
+banks' views, passes, but the project's flat timing across both levels
+does not (release note of release 1.3). Power at the workload is in that
+note; it is an estimate on the register file's abstract model.
 
 Clocks and latency
 ------------------

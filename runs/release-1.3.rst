@@ -23,17 +23,17 @@ of the flow), at 769.2 ps:
 Group                       Setup, SS    Hold, FF   Worst setup path
 ==========================  ===========  =========  ==================================================
 merge rank                  -20.3        10.1       ``u_merge.held_valid_copy[0]`` to ``free_rel_valid[2]``
-cycle-0 decode (res_)       -7.8         11.7       ``res_br_tag[0]`` to ``u_resolve.kill_match_q[0]``
+cycle-0 decode (res)        -7.8         11.7       ``res_br_tag[0]`` to ``u_resolve.kill_match_q[0]``
 other resolution registers  -19.0        11.2       ``copy_kill_tag[1]`` to ``ld_draining_at[6]``
 dispatch write masks        -8.3         72.1       ``bank_port[4].branch_mask_q[24]`` to ``u_bank_4``
 writes and takes to banks   -17.5        65.8       ``u_merge.take_hold[14]`` to ``u_bank_7/take_hold[0]``
 broadcast to the banks      -15.9        81.4       ``u_resolve.ld_live_at[27]`` to ``u_bank_0``
-lsu_ output ports           +3.1         83.1       ``u_merge.lsu_exc[46]`` to ``lsu_exc[46]``
-free_ output ports          +47.9        27.7       ``u_merge.free_rel_preg[26]``
+lsu output ports            +3.1         83.1       ``u_merge.lsu_exc[46]`` to ``lsu_exc[46]``
+free output ports           +47.9        27.7       ``u_merge.free_rel_preg[26]``
 whole top                   -20.4        9.9        (TNS -6,260.9 ps)
 ==========================  ===========  =========  ==================================================
 
-89,081 cells, 12.60% SLVT. The flow's extraction reads the lsu_ outputs
+89,081 cells, 12.60% SLVT. The flow's extraction reads the ``lsu_`` outputs
 73.6 ps earlier than sign-off does (T4 in doc/design_review.rst), so those
 +3.1 ps are about -70 ps at sign-off.
 
@@ -104,15 +104,15 @@ gates, 5% OCV and 25 ps of uncertainty in), ``groups_3_place.txt``:
 Group                       Setup, SS    Worst setup path
 ==========================  ===========  ==================================================
 merge rank                  +22.1        ``u_merge.held_valid[5]`` to ``free_exc[34]``
-cycle-0 decode (res_)       +21.2        ``res_kill_tag[1]`` to ``u_resolve.kill_match_q[3]``
+cycle-0 decode (res)        +21.2        ``res_kill_tag[1]`` to ``u_resolve.kill_match_q[3]``
 other resolution registers  +16.0        ``res_ld_tag[9]`` to ``u_resolve.ld_hot_q[43]``
 dispatch write masks        +84.3        ``bank_port[4].branch_mask_q[1]`` to ``u_bank_4``
 broadcast to the banks      +47.2        ``u_resolve.ld_hot_q[11]`` to ``u_bank_4``
-lsu_ registers (D)          +58.6        ``u_core_reset.stage[1]`` to ``u_merge.lsu_valid[1]``
-lsu_ output ports           +247.8       ``u_merge.lsu_lsq[13]`` to ``lsu_lsq[13]``
-free_ output ports          +101.7       ``u_merge.free_valid[5]``
-free_ input ports           +50.3        ``free_credit[3]`` to ``u_merge.credit_cap[2]``
-disp_ input ports           +39.6        ``disp_valid[3]`` to ``u_dispatch.in_size[2]``
+lsu registers (D)           +58.6        ``u_core_reset.stage[1]`` to ``u_merge.lsu_valid[1]``
+lsu output ports            +247.8       ``u_merge.lsu_lsq[13]`` to ``lsu_lsq[13]``
+free output ports           +101.7       ``u_merge.free_valid[5]``
+free input ports            +50.3        ``free_credit[3]`` to ``u_merge.credit_cap[2]``
+disp input ports            +39.6        ``disp_valid[3]`` to ``u_dispatch.in_size[2]``
 whole top                   +8.9         (the flow's placement report)
 ==========================  ===========  ==================================================
 
@@ -127,20 +127,21 @@ After the tree and at global route
 
 ``make grt-top-1300`` (tree and its repair, then global route):
 
-==========================  ===========  ===========
+==========================  ===========  =====================
 Group, setup at SS          After tree   Global route
-==========================  ===========  ===========
+==========================  ===========  =====================
 merge rank                  +7.5         -4.4
-cycle-0 decode (res_)       -13.5        -13.6
+cycle-0 decode (res)        -13.5        -13.6
 other resolution registers  -13.5        -17.9
 dispatch write masks        +86.8        +13.2
 broadcast to the banks      +29.9        -39.0
-lsu_ output ports           +180.0       +190.3
-free_ output ports          +57.8        +52.4
+lsu output ports            +180.0       +190.3
+free output ports           +57.8        +52.4
 whole top                   -13.5        -39.0 (TNS -1,171.5)
 hold at FF                  -3.0         -11.6
-cells, SLVT                 87,128, 18.18%
-==========================  ===========  ===========
+cells                       87,128       87,128
+SLVT                        18.18%       18.18%
+==========================  ===========  =====================
 
 After the tree only the cycle-0 decode misses (T3): ``res_br_tag[7]`` to
 ``u_resolve.kill_match_q[1]`` arrives in 176 ps after its 500 ps input

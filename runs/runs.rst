@@ -86,6 +86,19 @@ release-1.2 (9)       9c679f9   rob_top   whole sign-off  +8.3     0.0       +8.
 release-1.2 (9)       9c679f9   rob_top   whole sign-off  +4.4     0.0       +8.6   n/a       0      11,558
                                 (800 ps)
 ci                    9c679f9   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+bank-1300 (10)        01a5b93   rob_bank  ECO round       +10.4    0.0       +9.3   n/a       0      n/r
+                                769.2 ps
+place-1300 (10)       01a5b93   rob_top   placement       +8.9     0.0       n/r    142       n/r    n/r
+                                769.2 ps
+attempt-1 (10)        01a5b93   rob_top   ECO round       -0.0     n/r       -5.1   n/a       0      n/r
+attempt-1 (10)        01a5b93   rob_top   sign-off STA    -12.3    -218.6    -0.6   n/a       n/a    n/r
+attempt-2 (10)        9239801   rob_top   ECO round       +3.2     0.0       +2.0   n/a       0      n/r
+attempt-2 (10)        9239801   rob_top   sign-off STA    +8.0     0.0       -1.5   n/a       n/a    n/r
+attempt-3 (10)        65f1de9   rob_top   ECO round       +3.1     0.0       +3.0   n/a       0      n/r
+flat-1300 (10)        65f1de9   both      flat STA        -20.6    -1,245    -21.1  n/a       n/a    n/a
+signoff-1300 (10)     65f1de9   rob_bank  whole sign-off  +20.6    0.0       +9.2   n/a       0      2,970.8
+signoff-1300 (10)     65f1de9   rob_top   whole sign-off  +7.0     0.0       +0.2   n/a       0      11,570.3
+ci                    b764578   both      detailed route  pass     n/a       n/a    n/a       0      n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -157,6 +170,18 @@ alone with the same command and options. The ``ci`` row of 9c679f9 is a
 clean clone's ``.ci/run`` with an empty home folder, 23 minutes, every
 check passed and every bad input failed as it must.
 
+(10) Release 1.3 at 769.2 ps, in the working build (runs/release-1.3.rst):
+the bank's ECO round, the top's placed trial, the routed top of each of
+the three attempts at the resolution port after its ECO round and in
+sign-off's slack check alone (``--only slack``), flat timing across both
+levels of the committed layouts (hold at SS; -17.0 ps at FF), and both
+whole sign-off runs with ``--record``, SIGNOFF PASS. The ``ci`` row of
+b764578 is a clean clone's ``.ci/run`` with an empty home folder: 43
+minutes (2,593 s) beside the top's whole sign-off run at 14 cores, every
+check passed, release 1.3's included (the two top flows side by side,
+4 and 8 cores; one top flow peaked at 2.4 GB in detailed routing), and
+every bad input failed as it must. It missed the 30-minute aim.
+
 Records
 -------
 
@@ -171,5 +196,7 @@ Records
   flat timing of its rounds and its sign-off runs
 * ``release-1.2.rst``: release 1.2's ECO stage, its timing, power,
   equivalence and tests, and its first sign-off runs
+* ``release-1.3.rst``: release 1.3's bank ECO round, the top's placed trial,
+  the three attempts at the resolution port and the project's checks
 * ``signoff.csv``: the figures that the sign-off command records with
   ``--record`` and compares in CI and releases (written by that command)
