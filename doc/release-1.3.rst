@@ -98,6 +98,25 @@ The top's macro group is its eight banks, each drawing the bank run's
 19.14 mW. The static drops of the two levels add to 1.50%, within the
 specification's 3%.
 
+Hand-off
+--------
+
+``make handoff-1300`` (and ``make handoff``, which every ``make signoff``
+and ``make release`` runs after its runs) assembles the bin's sets in
+``build/handoff/release-1.3/1300``. Each carries ``STATUS.txt``, which says
+that release 1.3 is not released and why, beside the run's
+``signoff.txt``. The checksums of the working build's layouts, whose
+sign-off runs are above:
+
+========  ========  ================================================================
+Level     File      SHA-256
+========  ========  ================================================================
+rob_bank  DEF       01a1f5935ee4d564f6d08988127de7d754fb5746c71fd6f63b952fc85fd93087
+rob_bank  netlist   2572c7fdfd9e874b9a22547973ee771784a0a615b2d225af105655b7c5bcdb29
+rob_top   DEF       f193fc55ff2522459eeab0bd28c519710268f88f73f2f3d6d9d1d985fa8a91f3
+rob_top   netlist   098425b6946404d5e49b1a89b658b022cfb8b9f99f307f7e99bbd6b41dbc13e3
+========  ========  ================================================================
+
 Project checks
 --------------
 

@@ -394,13 +394,15 @@ handoff: handoff-1300
 R1300_HANDOFF := release-1.3/1300
 
 # $(call handoff_r1300,SET,LEVEL): the bank's ECO round record and count,
-# or the top's stage reports, with the scripts of release 1.3
+# or the top's stage reports, with the scripts of release 1.3, and the
+# release's status (flow/r1300/handoff_status.txt: not released)
 define handoff_r1300
 mkdir -p $(1)/r1300
 $(if $(filter rob_bank,$(2)),cp $(R1300_BANK)/eco_round.txt $(1)/r1300/eco_round_report.txt && \
   cp $(R1300_BANK)/count.txt $(1)/r1300/eco_round_count.txt,\
   cp $(R1300_TOP_REPORTS)/groups_3_place.txt $(R1300_TOP_REPORTS)/groups_5_route.txt $(R1300_TOP_REPORTS)/5_route.txt $(1)/r1300/)
 cp --parents flow/r1300.mk flow/r1300/*.tcl flow/eco/round.tcl $(1)/r1300/
+cp flow/r1300/handoff_status.txt $(1)/STATUS.txt
 endef
 
 handoff-bank-1300: $(call handoff_parts,$(R1300_BANK),rob_bank)
