@@ -413,8 +413,10 @@ release 1.3 (runs/release-1.3.rst).
        flow does not fit in the rest.
      - serious
      - The two top flows run side by side (``ci-levels``); one top flow
-       peaks at 2.4 GB and takes about 4 minutes at 8 cores here.
-     - The run table's CI row of release 1.3.
+       peaks at 2.4 GB and takes about 4 minutes at 8 cores here. The
+       whole CI run still took 43 minutes beside a top's sign-off run,
+       over the aim; it is listed as open.
+     - The run table's CI row of b764578.
 
 Protocol models
 ---------------

@@ -148,6 +148,9 @@ Open
 * The flat timing and clock report misses above (signoff/pending).
 * The top's sign-off hold at FF is +0.2 ps, at the resolution port's
   inputs, where setup and hold meet on the same registers.
+* CI, with the two top flows side by side, took 43 minutes in a clean clone
+  of b764578 beside a top's whole sign-off run: over its 30-minute aim
+  (T5). It was not timed alone.
 * As before: the merge's rank stage was not restructured (placement showed
   no gain for it at 769.2 ps, T2), the top is about twice its planned size,
   no scan test patterns or fault coverage were made, and the power figures

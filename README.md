@@ -80,6 +80,9 @@ or the release notes:
   (runs/release-1.3.rst). Release 1.3 is therefore not released;
 - the 1.30 GHz top's sign-off hold is +0.2 ps at the resolution port's
   inputs, whose setup and hold meet on the same registers (runs/release-1.3.rst);
+- CI took 43 minutes at b764578, beside a top's whole sign-off run at 14
+  cores, with the two top flows side by side: over its 30-minute aim; it
+  was not timed alone;
 - the merge's rank stage was not restructured; the top is about twice its
   planned size; no scan test patterns or fault coverage were made;
 - the top's surviving mutant rests on two proofs combined by an argument,
