@@ -136,12 +136,16 @@ $(R1300_BANK_MODEL): $(R1300_SYNTH)/bank_model.stamp
 	CORE_PERIOD_PS=$(R1300_PERIOD_PS) BANK_NETLIST=build/rob_bank_gated/synth.v BANK_MODEL=$@ BANK_VT="$(SYNTH_VT)" \
 	  sta -no_init -exit scripts/bank_model.tcl > $(R1300_SYNTH)/bank_model.log 2>&1
 
-$(R1300_SYNTH)/synth.stamp: SYNTH_PERIOD_PS := $(R1300_PERIOD_PS)
+# The bin's period is private to these two targets: a plain target-specific
+# value passed on to their prerequisites, so the gated bank's synthesis,
+# reached through the bank model, ran at 769.2 ps in place of release 1.2's
+# 800 ps whenever this chain reached it first (runs/release-1.3.rst).
+$(R1300_SYNTH)/synth.stamp: private SYNTH_PERIOD_PS := $(R1300_PERIOD_PS)
 $(R1300_SYNTH)/synth.stamp: FORCE $(GATED_RTL)/patched $(R1300_BANK_MODEL)
 	$(call stamp,$(R1300_TOP_RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SDC_HELPER) \
 	  $(R1300_BANK_MODEL),$(SYNTH_SETTINGS_TEXT))
 
-$(R1300_SYNTH)/synth.v: SYNTH_PERIOD_PS := $(R1300_PERIOD_PS)
+$(R1300_SYNTH)/synth.v: private SYNTH_PERIOD_PS := $(R1300_PERIOD_PS)
 $(R1300_SYNTH)/synth.v: $(R1300_SYNTH)/synth.stamp
 	CORE_PERIOD_PS=$(R1300_PERIOD_PS) $(call synthesize,rob_top,$(R1300_TOP_RTL),rob_bank,rst_n ring_rst_n,$(R1300_BANK_MODEL),$(R1300_SYNTH))
 
