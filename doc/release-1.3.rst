@@ -84,6 +84,18 @@ rob_bank_1300    SIGNOFF PASS, 29 checks  +20.6 ps  +9.2 ps  0.81% VDD, 0.78% VS
 rob_top_1300     SIGNOFF PASS, 30 checks  +7.0 ps   +0.2 ps  0.69% VDD, 0.67% VSS  184.9 mW
 ===============  =======================  ========  =======  ====================  ========
 
+In one clean clone of 41f11f5 with an empty build folder, ``make release
+RELEASES=1.3`` rebuilt every release (releases 1.1 and 1.2's twelve
+checksums the same as their notes), failed the project's checks as above,
+and signed off ``rob_bank_1300`` with the release bars (SIGNOFF PASS, 30
+checks, the same figures and layout). Its top is not the working build's
+layout: the working build's top was synthesized on a model of the gated
+bank synthesized at 769.2 ps, because the top's synthesis period leaked to
+that prerequisite (mended at 5fbbce9), while the clone's, as every build
+from 5fbbce9 on, has release 1.2's gated netlist. The figures above of
+``rob_top_1300`` are the working build's, and runs/signoff.csv records
+them; the clone's top run is in the run record of release 1.3.
+
 Power by group at the workload at 769.2 ps at SS (mW), an estimate on the
 register file's abstract model; there is no power goal for this bin:
 

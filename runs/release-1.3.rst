@@ -252,3 +252,32 @@ failing ends into the banks' scan inputs (-46.4 ps) and 76.9 ps of hold
 misses with 2,148 hold buffers and 4,190 threshold and size changes, and
 the top came to 37.4% SLVT, over the specification's 25%, so the round
 refused it. It was dropped; the miss is listed in signoff/pending.
+
+The clean-clone release run
+---------------------------
+
+``make release RELEASES=1.3`` in a clean clone of 41f11f5 with an empty
+build folder (``/work/rel13``, 2026-12-22) rebuilt every level of every
+release; ``make release-sums`` found all twelve of releases 1.1 and 1.2's
+DEF and netlist checksums the same as their release notes. The project's
+checks at ``CHECK_STAGE=r1300`` failed as in the working build (flat
+timing setup -16.0 ps at SS, TNS -526.0 ps; hold -21.3 ps at SS and
+-18.5 ps at FF; clock report 36.7 ps), and ``rob_bank_1300`` ended
+SIGNOFF PASS with the release bars, 30 checks, with the same figures and
+the same DEF and netlist checksums as the working build.
+
+The clone's 1.30 GHz top is **not** the working build's: its DEF is
+``be283382...`` against ``f193fc55...``. Its synthesis had another bank
+model. The period of the top's synthesis (769.2 ps) was a target-specific
+make variable, which make passes on to prerequisites, so when ``make
+r1300`` reached the gated bank's synthesis before ``make gated`` did, as in
+the working build, the gated bank was synthesized at 769.2 ps in place of
+release 1.2's 800 ps (16,924 cells against 17,023), and the bank model and
+the top's netlist (65,424 cells against 65,668) followed. ``make release``
+builds ``gated`` first, so the clone has release 1.2's gated netlist and a
+different top. Commit 5fbbce9 makes the period private to the top's own
+targets, so that every order of goals gives the clone's netlists. The
+working build's sign-off figures and the recorded row of ``rob_top_1300``
+in runs/signoff.csv are therefore of a layout that ``make`` no longer
+builds; the clone's top is judged by its own run in that clone (below, or
+in the closing note where it had not ended).

@@ -120,3 +120,15 @@ OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD and
 OpenSTA, Verilator 5, KLayout, and Python 3 with docutils.
 
 ## Where the figures come from
+
+Release 1.3's figures come from the working build at commits 65f1de9 to
+c08626d (runs/release-1.3.rst), and from one clean clone of 41f11f5 in
+which `make release RELEASES=1.3` rebuilt every release with releases 1.1
+and 1.2's checksums, failed the project's flat timing and clock report,
+and signed off `rob_bank_1300` with the release bars. That clone's
+1.30 GHz top is a different layout from the working build's, whose
+synthesis took a gated bank netlist made at the wrong period (mended at
+5fbbce9): the top's recorded sign-off figures belong to a layout that
+`make` no longer builds, which is open. A clean clone's `.ci/run` passed at
+b764578 in 43 minutes. The commits after 41f11f5 change documents, the
+hand-off sets' status file and the make rule above.
