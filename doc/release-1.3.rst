@@ -7,11 +7,13 @@ outlines of both levels, the banks' places, the channels and the power
 grid are release 1.2's. The 1.20 and 1.25 GHz bins keep shipping from
 release 1.2 (commit 9c679f9) unchanged.
 
-**Status: not released.** Both sign-off configurations end SIGNOFF PASS
-(figures below), but two of the project's own checks on the routed layouts
-miss: flat timing across both levels, and the clock report's skew between
-the banks' registers and the top's. The miss stands in signoff/pending with
-its figure and cause, and the hand-off set says so.
+**Status: not released.** The bank ends SIGNOFF PASS with the release
+bars. The top ended SIGNOFF PASS on the working build's layout, but the
+layout that ``make`` builds from a clean checkout misses sign-off's hold by
+1.6 ps and one slew limit by 2 ps, and two of the project's own checks
+miss on both: flat timing across both levels, and the clock report's skew
+between the banks' registers and the top's. Each miss stands in
+signoff/pending with its figure and cause, and the hand-off set says so.
 
 Configurations
 --------------
@@ -94,7 +96,10 @@ bank synthesized at 769.2 ps, because the top's synthesis period leaked to
 that prerequisite (mended at 5fbbce9), while the clone's, as every build
 from 5fbbce9 on, has release 1.2's gated netlist. The figures above of
 ``rob_top_1300`` are the working build's, and runs/signoff.csv records
-them; the clone's top run is in the run record of release 1.3.
+them. In the clone, ``rob_top_1300`` on its own layout failed sign-off's
+slack check (hold -1.6 ps at FF, 5 endpoints at the resolution port's
+inputs) and its electrical check (one pin's slew 0.3221 ns against
+0.32 ns); both are in signoff/pending.
 
 Power by group at the workload at 769.2 ps at SS (mW), an estimate on the
 register file's abstract model; there is no power goal for this bin:

@@ -281,3 +281,14 @@ working build's sign-off figures and the recorded row of ``rob_top_1300``
 in runs/signoff.csv are therefore of a layout that ``make`` no longer
 builds; the clone's top is judged by its own run in that clone (below, or
 in the closing note where it had not ended).
+
+In that clone, ``rob_top_1300`` with the release bars, on the clone's own
+top layout, passed every check up to its slack and electrical ones and
+**failed** both: hold -1.6 ps at FF from ``res_br_valid[0]`` to
+``u_resolve.br_hot_q[4]`` (5 endpoints, 3.7 ps in all), the same
+resolution-port window as the attempts above, whose named hold ends were
+taken from the working build's layout and do not cover this one; and one
+pin's slew at SS, 0.3221 ns against the 0.32 ns limit
+(``load_slew125495/A``). Both are in signoff/pending. The layout that
+``make`` builds from 5fbbce9 is this one, so the named hold ends have to be
+taken again from it, and the top signed off and recorded again.

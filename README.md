@@ -21,7 +21,7 @@ The picture is the routed 1.30 GHz top (`make pictures-1300`); the
 | 1.0 | bd65015 | 1.20, 1.25 GHz | superseded | [doc/release-1.0.rst](doc/release-1.0.rst) |
 | 1.1 | f7286c3 | 1.20, 1.25 GHz | signed off | [doc/release-1.1.rst](doc/release-1.1.rst) |
 | 1.2 | 9c679f9 | 1.20, 1.25 GHz (register-file port clocks gated) | signed off, ships both bins | [doc/release-1.2.rst](doc/release-1.2.rst) |
-| 1.3 | see the closing lines below | 1.30 GHz | **not released**: both sign-off runs pass, two of the project's checks miss (below) | [doc/release-1.3.rst](doc/release-1.3.rst) |
+| 1.3 | see the closing lines below | 1.30 GHz | **not released**: the bank signs off; the top as a clean build makes it misses sign-off's hold by 1.6 ps, and two of the project's checks miss (below) | [doc/release-1.3.rst](doc/release-1.3.rst) |
 
 `make` rebuilds releases 1.1 and 1.2's DEFs and netlists byte for byte from
 this checkout, and `make release-sums` compares them with the checksums in
@@ -78,8 +78,13 @@ or the release notes:
   resolution port by about 21 ps. A trial that delayed each bank's clock
   after the tree took the top to 37% SLVT and was dropped
   (runs/release-1.3.rst). Release 1.3 is therefore not released;
-- the 1.30 GHz top's sign-off hold is +0.2 ps at the resolution port's
-  inputs, whose setup and hold meet on the same registers (runs/release-1.3.rst);
+- the 1.30 GHz top as a clean build makes it (from 5fbbce9, the netlist
+  of a clean clone of 41f11f5) misses sign-off's hold at FF by 1.6 ps on
+  5 endpoints of the resolution port's inputs, whose setup and hold meet
+  on the same registers, and one slew limit by 2 ps; the working build's
+  layout, which passed (+7.0/+0.2 ps) and is recorded, was synthesized on
+  a wrongly built bank model, and make no longer builds it
+  (runs/release-1.3.rst);
 - CI took 43 minutes at b764578, beside a top's whole sign-off run at 14
   cores, with the two top flows side by side: over its 30-minute aim; it
   was not timed alone;
@@ -125,8 +130,9 @@ Release 1.3's figures come from the working build at commits 65f1de9 to
 c08626d (runs/release-1.3.rst), and from one clean clone of 41f11f5 in
 which `make release RELEASES=1.3` rebuilt every release with releases 1.1
 and 1.2's checksums, failed the project's flat timing and clock report,
-and signed off `rob_bank_1300` with the release bars. That clone's
-1.30 GHz top is a different layout from the working build's, whose
+and signed off `rob_bank_1300` with the release bars; its `rob_top_1300`
+run failed on hold (-1.6 ps) and one slew. That clone's 1.30 GHz top is a
+different layout from the working build's, whose
 synthesis took a gated bank netlist made at the wrong period (mended at
 5fbbce9): the top's recorded sign-off figures belong to a layout that
 `make` no longer builds, which is open. A clean clone's `.ci/run` passed at
