@@ -95,6 +95,10 @@ include tools/eco.mk
 # The register-file port clock check of release 1.2 (flow/gated.mk)
 include tools/macro_clocks.mk
 
+# The top's extra bench and its cases, beside the locked benches
+include tools/extra_bench.mk
+CI_GOALS += extra-bench extra-bench-case
+
 
 ## checks
 

@@ -3,7 +3,9 @@
 // Resolutions and the kill are registered at the port, each tag also decoded
 // to one-hot. Beside them we register, for each tag and generation, whether
 // the tag is live or draining in the next cycle's view, formed from the next
-// state of top_tags less the releases of the copy registered here. Validation
+// state of top_tags less the releases of the copy registered here. In that
+// view a tag that top_tags reports in this cycle is still new, since its
+// report reaches the port only in the next cycle. Validation
 // is then an and-or of the one-hot tags with those vectors; its clears and
 // kill drive the banks' broadcast ports directly and load the top's own copy
 // of the broadcast, which top_tags and top_dispatch apply a cycle later.

@@ -146,9 +146,10 @@ module top_ring (
 
   // CONFIG and XFER
   // Either reset leaves a reload pending, so the configuration goes to the
-  // core once both halves of the crossing are out of reset. XFER follows
-  // CONFIG writes only. A transfer that a reset cuts is reported and never
-  // completed.
+  // core once both halves of the crossing are out of reset. XFER[0] and
+  // XFER[1] follow CONFIG writes only. A core reset that cuts a transfer,
+  // a reload too, sets xfer_cut, and so does one that turns a pending
+  // write into the reload before its transfer has started.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       config_q <= 4'b0111;
@@ -172,7 +173,7 @@ module top_ring (
       if (config_write) begin
         xfer_done <= 1'b0;
         xfer_cut <= 1'b0;
-      end else if (cross_ring_reset & config_busy) begin
+      end else if ((cross_ring_reset & config_busy) | (~core_in_ring_n & config_pending & ~config_reload)) begin
         xfer_done <= 1'b0;
         xfer_cut <= 1'b1;
       end else if (config_end & ~config_data[4]) begin

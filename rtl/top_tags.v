@@ -399,13 +399,16 @@ module top_tags (
   // Validation keeps its own registers of the live and draining tags, loaded
   // from the inputs of the state registers here. It takes out the releases
   // of the copy that it registers in the same cycle, which this block
-  // applies only one cycle later.
+  // applies only one cycle later. A tag in its report cycle here is left
+  // out of the live view: validation checks a port input one cycle after
+  // the port takes it, and the tag is new at the port until its report
+  // arrives there, one cycle after this block makes it live.
   assign br_gen = br_gen_q;
   assign ld_gen = ld_gen_q;
-  assign br_live_d = br_live_next;
+  assign br_live_d = br_live_q & br_keep;
   assign br_draining_d = br_draining_next;
   assign br_gen_d = br_gen_q ^ br_alloc;
-  assign ld_live_d = ld_live_next;
+  assign ld_live_d = ld_live_q & ld_keep;
   assign ld_draining_d = ld_draining_next;
   assign ld_gen_d = ld_gen_q ^ ld_alloc;
 
