@@ -48,9 +48,10 @@ Each domain has an active-low asynchronous reset (``rst_n`` for the core,
 ``rob_reset_sync`` (asynchronous assertion, synchronous release), and each is
 also synchronized into the other domain for the crossing logic. Every other
 register resets synchronously, because the kit's scan flops have no
-asynchronous reset. The banks take the synchronized core reset as an
-ordinary input and register it first, like every bank port, so a bank
-leaves reset one cycle after the top's core logic.
+asynchronous reset. The top registers the synchronized core reset once
+more before the bank's ``rst_n`` pin, and the bank registers it again, like
+every bank port, so a bank enters and leaves reset two cycles after the
+top's core logic.
 
 While a domain is in reset its ports accept nothing. The table gives what
 each reset does on its own and when both are applied.
@@ -76,9 +77,9 @@ both                     Both of the above. The reload carries the ring's
                          reset value of CONFIG.
 =======================  ===================================================
 
-A transfer between the domains that either reset cuts is dropped whole and
-reported in XFER[2]. The core half never takes a word that was only partly
-delivered.
+A transfer between the domains that either reset cuts is dropped whole. A
+cut by a core reset is reported in XFER[2], and a ring reset clears XFER.
+The core half never takes a word that was only partly delivered.
 
 After a reset of either domain, the core half of every crossing stays in
 reset until the ring half has confirmed, through ``rob_sync``, that its own

@@ -241,10 +241,11 @@ names the runs only. Their results are kept with the runs.
        ``+test=protocol``.
    * - T1
      - Found while testing resets: a core reset pulse of 0.3 ns just after
-       a falling edge of ``clk`` reset the synchronizers but no register
-       that resets synchronously behind them, so the merge left reset
-       before the banks had cleared their candidates and freed stale
-       entries five cycles later. Pulses of 0.5 ns and longer pass.
+       a falling edge of ``clk``, which no rising edge samples, still reset
+       every register behind the synchronizer, but the banks take the
+       reset two cycles after the merge, so the merge left reset before
+       the banks had cleared their candidates and freed stale entries five
+       cycles later. Pulses of 0.5 ns and longer pass.
      - serious
      - The Interfaces document now requires each reset to be held low for
        at least two rising edges of its own clock. The RTL is unchanged.

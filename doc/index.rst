@@ -102,9 +102,10 @@ entry's number, its released register and its killed flag. The load-store
 unit gets its queue index and exception state one cycle later, and rename
 returns credits as it makes room.
 
-A candidate that loses the merge is held for one more cycle and competes
-again ahead of younger candidates. Only if it loses a second time does it go
-back to its bank, where it becomes eligible again.
+A candidate that ranks below the credit limit, but within the next eight
+places, is held for one more cycle and competes again ahead of younger
+candidates. Any other candidate that is not freed, and a held one that loses
+again, goes back to its bank, where it becomes eligible again.
 
 Example
 ~~~~~~~
@@ -131,8 +132,8 @@ are now empty, and B is freed at the rename port in cycle 118 and at the
 load-store port in cycle 119. B resolves correctly in cycle 115, so L becomes
 safe and leaves in cycle 123. X still waits for L's data. When that returns
 and tag 2 resolves in cycle 240, X is freed in cycle 248. The cycles between
-a resolution and the free are listed in the Pipeline document (Resolution to
-free), and the specification allows nine where the design uses eight.
+a resolution and the free, and the conditions under which the design meets
+the specification's nine, are in the Pipeline document (Resolution to free).
 
 Mispredicts and kills
 ---------------------

@@ -203,8 +203,8 @@ Credits
 * The credit count is zero after a core reset, so rename must grant credits
   before any entry can be freed. It grants them on ``free_credit``, 0 to 8 in
   a cycle.
-* The credits that rename has granted and the block has not yet spent must
-  never exceed 511, because the count saturates there.
+* The credit count saturates at 511, so rename must keep its grants within
+  the ceiling that the Interfaces document gives (Free return).
 * Every free shown on ``free_*`` must be taken when shown. The block never
   shows more frees than it holds credits.
 

@@ -118,20 +118,23 @@ The RTL decides in cycle N-1 and reserves with more margin, so
   cycle N-1;
 * the next 24 stamps must stay out of every quarter that holds live entries.
 
-A tag counts as free there if it was free in cycle N-2 or was returned at
-the resolution port by cycle N-4. A tag that a kill frees before it is
-reported counts one cycle later, after a kill by cycle N-5.
+An entry and its stamp count as free there if the entry appeared on
+``free_*`` by cycle N-2. A tag counts as free there if it was free in cycle
+N-2 or was returned at the resolution port by cycle N-4. A tag that a kill
+frees before it is reported counts one cycle later, after a kill by cycle
+N-5.
 
 ``disp_ready`` is low in reset, after a core reset until the configuration
-has been reloaded from the ring (a few ring cycles), and while the ring's
+has been reloaded from the ring (see Configuration ring), and while the ring's
 dispatch hold bit is set.
 
 The entry numbers of a group accepted in cycle A appear on ``disp_entry`` in
 cycle A+2, slot for slot. Slot ``i`` of a group goes to bank
-``(r + i) mod 8``, where ``r`` advances by the group's size after each group,
-so a group never writes two operations into one bank. Within the bank the
-lowest free entry is used. The testbench must not depend on which entry is
-chosen beyond these rules.
+``(r + i) mod 8``, where ``r`` is 0 after a core reset and advances by the
+group's size after each group, so a group never writes two operations into
+one bank. Within the bank the lowest free entry is used. An entry shown on
+``free_*`` in cycle F is free for the groups accepted from cycle F on. The
+testbench must not depend on which entry is chosen beyond these rules.
 
 **Kill against a stalled group.** When a kill arrives at the resolution port
 in cycle N, rename offers no operation of the killed branch's wrong path from
@@ -161,8 +164,9 @@ that was passed over in the same cycle.
 Rename grants credits on ``free_credit``. The block keeps a credit count,
 zero after reset, and never frees more entries than it holds credits. Credits
 returned in cycle N can be spent on frees that appear in cycle N+2. The count
-saturates at 511. The ring's free limit caps the frees of one cycle (eight
-after reset).
+saturates at 511, so the credits granted up to cycle N, less the frees shown
+on ``free_*`` up to cycle N+1, must never exceed 511. The ring's free limit
+caps the frees of one cycle (eight after reset).
 
 Resolution (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -212,6 +216,9 @@ live        reported; waits for its resolution or kill
 draining    freed by a kill while live; waits for the cluster to return it
 ==========  ================================================================
 
+At the port, a tag that a group accepted in cycle A takes is new in cycles
+A+1 and A+2 and live from its report in cycle A+3.
+
 The execution cluster returns every tag that is reported live exactly once:
 by a resolution, by a kill of that branch tag, or, for a tag freed by an
 older branch's kill, by a resolution that stands as a cancel. A tag that is
@@ -229,11 +236,18 @@ Case                                         Outcome
 ===========================================  ===================================
 resolution of a live tag, generation equal   the tag's column is cleared in
                                              every entry and the tag is freed
-resolution, generation differs               ignored, ``gen_error`` is set
-resolution of a free or new tag              ignored, ``free_error`` is set
+live tag, generation differs                 the resolution or kill is
+                                             ignored, ``gen_error`` is set
+resolution or kill of a free or new tag      ignored, ``free_error`` alone is
+                                             set, whatever its generation
 resolution of a draining tag                 the tag is returned and becomes
                                              free, with no other effect
-two ports resolve one tag in one cycle       taken once
+draining tag, generation differs             the resolution or kill is
+                                             ignored, ``gen_error`` is set,
+                                             and the tag stays draining
+two ports resolve one tag in one cycle       taken once, and a port whose
+                                             generation differs is ignored
+                                             and sets ``gen_error``
 kill of a live branch tag                    every entry and in-flight
                                              operation that carries the tag is
                                              killed; the tag and every tag
@@ -241,8 +255,6 @@ kill of a live branch tag                    every entry and in-flight
 kill and resolution of one tag, one cycle    a kill
 resolution of a tag that the same kill       taken as that tag's return; its
 frees                                        carriers are killed anyway
-kill with a stale generation, or of a free   ignored, ``gen_error`` or
-or new tag                                   ``free_error`` is set
 kill of a draining tag                       the tag is returned
 kill in the cycle a group is accepted        operations of that group younger
                                              than the branch are killed, and
@@ -295,15 +307,27 @@ Address  Name       Fields                                          Reset
 0        CONFIG     [2:0] free limit minus one, [3] dispatch hold   0x0007
 1        XFER       [0] the last CONFIG write reached the core,     0x0000
                     [1] a transfer is in progress,
-                    [2] a transfer was cut by a reset
+                    [2] a transfer or reload was cut by a core
+                    reset, or a CONFIG write was overtaken by one
+                    before its transfer started
 2        STATUS     [0] free_error, [1] gen_error, [2] the core is  0x0000
                     in reset; a write with bit 15 set clears the
                     error bits in the core
 =======  =========  ==============================================  ========
 
+Other bits read zero. XFER is read-only, and a STATUS write without bit 15
+does nothing. XFER[2] stays set until the next CONFIG write or a ring reset,
+and a cut that sets it clears XFER[0].
+
 A write to CONFIG starts a transfer to the core. The core applies the new
-configuration and acknowledges it, and XFER[0] is then set. STATUS is a copy
-of the core's status, renewed every few ring cycles.
+configuration and acknowledges it, and XFER[0] is then set. A read taken 8
+ring cycles after the ``ring_clk`` edge that takes a CONFIG write shows
+XFER[0], or up to 7 ring cycles later when the write finds a transfer or
+reload still in progress. STATUS is a copy of the core's status, renewed
+every seven ring cycles, so a read taken 11 ring cycles after the resolution
+that sets an error shows it. After a core reset, the reload arrives and
+``disp_ready`` can rise within four ring cycles after ``rst_n`` rises, with
+the ring out of reset.
 
 rob_bank ports
 --------------
@@ -316,8 +340,10 @@ ahead of its wire.
 Port                   Dir  Width  Meaning
 =====================  ===  =====  ==========================================
 ``clk``                in   1      core clock
-``rst_n``              in   1      synchronized core reset, active low, taken
-                                   as a synchronous input
+``rst_n``              in   1      synchronized core reset, active low,
+                                   registered like every input, so the bank
+                                   takes its inputs from the second cycle in
+                                   which ``rst_n`` is high
 ``wr_valid``           in   1      write one entry
 ``wr_entry``           in   6      entry index
 ``wr_branch_mask``     in   32     branch mask
@@ -357,7 +383,10 @@ earliest ``cand_*`` for an entry made safe        V+4
 ``cand_*`` presented                              C
 ``take_accept`` and ``take_hold`` for it          C+3
 ``take_late`` for a held candidate                C+4
-entry free or eligible again                      one cycle after its take
+earliest ``wr_*`` to an accepted entry            C+4, or C+5 after a late
+                                                  take
+earliest select of a candidate not freed          C+5, or C+6 after a hold
+                                                  without late
 ================================================  ============================
 
 A write takes every broadcast from cycle W-1 on, so the top forms its masks
@@ -391,20 +420,24 @@ Reset
 ``rst_n`` and ``ring_rst_n`` are synchronized in the top, each with
 asynchronous assertion and synchronous release. All other registers reset
 synchronously. Each reset must be held low for at least two rising edges of
-its own clock (``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``). A
-shorter pulse that no rising edge samples resets the synchronizers but not
-every synchronously reset register behind them: a core pulse of 0.3 ns just
-after a falling edge let the merge leave reset before the banks had cleared
-their candidates, and stale entries were freed. While a domain is in reset its ports accept nothing:
-``disp_ready`` is low, ``free_credit`` and the resolution inputs are
-ignored, and ring packets are dropped. A core reset alone empties the window
-and clears the credit count and tag state; when it ends the core reloads its
-configuration from the ring's CONFIG register. A ring reset alone leaves the
-core's configuration as it is. The two halves of every crossing between the
-domains are reset together, and the core half stays in reset until the ring
-half has confirmed through a synchronizer that its own reset has taken
-effect, after either reset. A transfer cut by either reset is dropped
-whole. A cut by a core reset is reported in XFER[2]; a ring reset clears
-XFER with the rest of the ring's registers, so the ring master knows from its
-own reset that the transfer did not land. The first access after a reset ends is accepted in the first cycle
-in which ``disp_ready`` is high.
+its own clock (``clk`` for ``rst_n``, ``ring_clk`` for ``ring_rst_n``). The
+banks take the core reset two cycles after the merge, so after a core pulse
+that no rising edge samples, the merge leaves reset before the banks have
+cleared their candidates and can free a stale one.
+
+While a domain is in reset its ports accept nothing: ``disp_ready`` is low,
+``free_credit`` and the resolution inputs are ignored, and ring packets are
+dropped. After a core reset, ``free_credit`` and the resolution inputs are
+taken from the cycle that ends at the third rising edge of ``clk`` after
+``rst_n`` rises. After a ring reset, packets are taken from the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises. A core reset alone empties
+the window and clears the credit count and tag state; when it ends the core
+reloads its configuration from the ring's CONFIG register. A ring reset alone
+leaves the core's configuration as it is. The two halves of every crossing
+between the domains are reset together, and the core half stays in reset until
+the ring half has confirmed through a synchronizer that its own reset has
+taken effect, after either reset. A transfer cut by either reset is dropped
+whole. A cut by a core reset is reported in XFER[2]; a ring reset clears XFER
+with the rest of the ring's registers, so the ring master knows from its own
+reset that the transfer did not land. The first access after a reset ends is
+accepted in the first cycle in which ``disp_ready`` is high.

@@ -30,6 +30,23 @@ Cycle  Where            Work
 9      top, south edge  ``lsu_*`` at the load-store port
 =====  ===============  ======================================================
 
+An entry reaches ``free_*`` within nine cycles of the resolution or kill that
+makes it safe when all of the following hold:
+
+* In the first cycle in which the bank can select it (cycle 3 above, or A+4
+  below for an operation accepted in the resolution's own cycle A), no older
+  entry of its bank and parity waits for selection.
+* When it is made safe, the window holds at most fifteen entries older than
+  it, or seven for an operation accepted in the resolution's own cycle,
+  which has no cycle to spare in the merge.
+* The free limit is eight.
+* The block holds at least eight credits in every cycle until the entry is
+  freed.
+
+Each older entry of its bank and parity that waits for selection delays the
+entry by a cycle, and more older entries can hold it in the merge for a cycle
+or send it back to its bank.
+
 Validation is combinational from the input registers. The tag state in
 ``top_tags`` lags the broadcast by one cycle, so validation must see it with
 the releases of the broadcast copy taken out. Without that, a resolution
