@@ -121,31 +121,32 @@ check-top:
 
 ## sign-off
 
-# Each release signs off its bins: release 1.1 the frozen layouts and the
-# top's ECO rounds at 1.20 and 1.25 GHz, release 1.2 the gated bank in the
-# released tops (flow/gated.mk), release 1.3 the 1.30 GHz bank and top
-# (flow/r1300.mk). RELEASES selects which are run; all by default. A
-# release names any number of banks and tops.
-RELEASES ?= 1.1 1.2 1.3
-SIGNOFF_BANKS_1.1 := rob_bank rob_bank_1250
-SIGNOFF_TOPS_1.1 := rob_top rob_top_1250
-SIGNOFF_BANKS_1.2 := rob_bank_gated rob_bank_gated_1250
-SIGNOFF_TOPS_1.2 := rob_top_gated rob_top_gated_1250
+# Each release signs off its bins: release 1.4 the repaired top, laid out
+# again at 1.20 GHz and taken to 1.25 GHz by the ECO rounds, with release
+# 1.2's gated bank (flow/gated.mk), and release 1.3 the 1.30 GHz bank and
+# top (flow/r1300.mk). Releases 1.1 and 1.2 are signed off at their own
+# commits, f7286c3 and 9c679f9, whose tops this RTL no longer builds;
+# their banks come out byte for byte here (make release-sums). RELEASES
+# selects which are run; all by default. A release names any number of
+# banks and tops.
+RELEASES ?= 1.3 1.4
 SIGNOFF_BANKS_1.3 := rob_bank_1300
 SIGNOFF_TOPS_1.3 := rob_top_1300
+SIGNOFF_BANKS_1.4 := rob_bank_gated rob_bank_gated_1250
+SIGNOFF_TOPS_1.4 := rob_top_gated rob_top_gated_1250
 
 # The project's own checks on the routed layouts of each release, one stage
-# a bin: the frozen levels, the top's last ECO round with the frozen bank,
-# and the gated bank in each released top. Release 1.2 adds the clock and
-# view comparison with release 1.1, the register-file port clock check on
-# both benches, and the proof that the patched RTL equals the frozen one.
-# Release 1.3 adds the bank views' minimum period and the proofs of both
-# new netlists. Each stage's output is in build/runs/checks_STAGE.log.
-SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report
-SIGNOFF_CHECK_STAGES_1.1 := final eco$(ECO_LAST_ROUND)
-SIGNOFF_CHECK_STAGES_1.2 := gated gated1250
+# a bin, each with its bad inputs (checks-cases): the gated bank in each top
+# of release 1.4, with the clock and view comparison against the frozen
+# bank, the register-file port clock check on both benches, the proofs of
+# the patched RTL and of the top's netlist; the 1.30 GHz levels of release
+# 1.3, with the bank views' minimum period and the proofs of both new
+# netlists. Each stage's output is in build/runs/checks_STAGE.log.
+SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report checks-cases
 SIGNOFF_CHECK_STAGES_1.3 := r1300
-SIGNOFF_CHECKS_gated := gate-clocks macro-clocks macro-clocks-top equiv-gated equiv-patch
+SIGNOFF_CHECK_STAGES_1.4 := gated gated1250
+SIGNOFF_CHECKS_gated := gate-clocks macro-clocks macro-clocks-top equiv-gated equiv-patch equiv-top \
+  extra-bench extra-bench-case
 SIGNOFF_CHECKS_r1300 := view-periods view-periods-case equiv-1300
 
 # A release's banks run side by side, then its tops one after the other,

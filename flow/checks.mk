@@ -44,10 +44,10 @@ CHECK_CLOCKS ?= propagated
 export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
 endif
 
-# CHECK_STAGE=gated and gated1250 take release 1.2: the gated bank in the
-# released top of each bin, at that bin's clock (flow/gated.mk). The
+# CHECK_STAGE=gated and gated1250 take release 1.4: the gated bank in the
+# top of each bin, at that bin's clock (flow/gated.mk). The
 # paths are written out, since rules below read them before flow/gated.mk
-# and flow/eco.mk are included. The released 1.25 GHz top is ECO round 3.
+# and flow/eco.mk are included. The 1.25 GHz top is ECO round 2.
 ifneq ($(filter gated gated1250,$(CHECK_STAGE)),)
 CHECK_DEF_rob_bank ?= build/rob_bank/gated/final.def
 CHECK_SPEF_rob_bank ?= build/rob_bank/gated/rob_bank.spef
@@ -60,8 +60,8 @@ CHECK_SPEF_rob_top ?= build/rob_top/flow/results/asap7/rob_top/base/6_final.spef
 CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) build/rob_bank/gated/rob_bank.lef
 endif
 ifeq ($(CHECK_STAGE),gated1250)
-CHECK_DEF_rob_top ?= build/rob_top/eco3/final.def
-CHECK_SPEF_rob_top ?= build/rob_top/eco3/rob_top.spef
+CHECK_DEF_rob_top ?= build/rob_top/eco2/final.def
+CHECK_SPEF_rob_top ?= build/rob_top/eco2/rob_top.spef
 CHECK_LEFS_rob_top = $(CHECK_CELL_LEFS) build/rob_bank/gated/rev1250/rob_bank.lef
 export CORE_PERIOD_PS = $(ECO_PERIOD_PS)
 endif
@@ -193,7 +193,10 @@ clock-report: $(FLAT_INPUTS)
 
 ## bad inputs: each check must fail on its case
 
+# CI runs the cases on the placed levels, CHECK_STAGE's default, whose
+# databases it builds; sign-off runs them at each release's stages.
 CASES := build/checks/cases
+CI_GOALS += checks-cases
 
 checks-cases: $(CHECK_CELLS) $(CHECK_NETLIST_rob_bank) $(CHECK_NETLIST_rob_top) $(FLAT_INPUTS)
 	@mkdir -p $(CASES); status=0; \

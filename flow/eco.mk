@@ -12,15 +12,15 @@
 ECO_ROUND ?= 1
 ECO_PERIOD_PS := 800
 
-# The top's rounds that make the 1.25 GHz revision (runs/eco-1250.rst); its
-# sign-off runs and hand-off sets take the last
-ECO_ROUNDS := 1 2 3
+# The top's rounds that make the 1.25 GHz revision (runs/release-1.4.rst);
+# its sign-off runs and hand-off sets take the last
+ECO_ROUNDS := 1 2
 ECO_LAST_ROUND := $(lastword $(ECO_ROUNDS))
 
 # The router's extraction read the top's setup 8.4 ps better than sign-off
 # on the same layout (-14.9 against -23.3 ps, runs ci and slack-electrical
 # of ec0b769), so setup is repaired to 10 ps.
-# Hold keeps the 2 ps of the frozen database's own routed repair.
+# Hold keeps the 2 ps of the routed top's own repair.
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 2
 
@@ -32,11 +32,12 @@ ECO_VT_PASSES := 4
 ECO_SLVT_LIMIT := 25
 
 # Endpoints that a round takes to the fastest threshold along their worst
-# path, by level and round (ECO_ENDPOINTS_LEVEL_ROUND). Round 3 of the top
-# takes those that flat timing across both levels found under the setup
-# margin on round 2; flat timing counts port budgets from the register
-# nearest the mean of all registers, the banks' included.
-ECO_ENDPOINTS_rob_top_3 := flow/eco/round3_endpoints.txt
+# path, by level and round (ECO_ENDPOINTS_LEVEL_ROUND), from flat timing
+# across both levels, which counts port budgets from the register nearest
+# the mean of all registers, the banks' included. On round 2 of this
+# layout it finds no setup endpoint under the margin, so no round takes a
+# list. flow/eco/round3_endpoints.txt is the list of round 3 on the top of
+# releases 1.1 and 1.2, which runs at their commits.
 
 # Where the router stops on a net beside the changes, the nets of every
 # cell within this many um of a changed cell are routed again
@@ -93,7 +94,7 @@ eco_prev_gds = $(if $(filter 1,$(2)),build/$(1)/final.gds,build/$(1)/eco$(shell 
 define eco_stage
 build/$(1)/eco$(2)/stamp: FORCE $(call eco_prev_gds,$(1),$(2)) $(5)
 	$$(call layout_stamp,$(call eco_db,$(1),$(2))/6_1_fill.odb $(call eco_db,$(1),$(2))/6_final.spef \
-	  flow/eco.mk flow/eco/round.tcl scripts/eco_count.tcl $$(ECO_TOOL_FILES) $$(ECO_ENDPOINTS_$(1)_$(2)) $(4))
+	  flow/eco.mk flow/eco/round.tcl flow/common/hold_ends.tcl scripts/eco_count.tcl $$(ECO_TOOL_FILES) $$(ECO_ENDPOINTS_$(1)_$(2)) $(4))
 build/$(1)/eco$(2)/final.gds: build/$(1)/eco$(2)/stamp
 	$$(MAKE) $(3) ECO_ROUND=$(2)
 endef

@@ -3,9 +3,10 @@
 # The 1.20 GHz sets come from the frozen layouts. At 1.25 GHz the bank's set
 # is the frozen bank with its views and constraints at 800 ps, and the top's
 # comes from its last ECO round, whose views are made by the router
-# (tools/eco.mk). Release 1.2's sets, in build/handoff/release-1.2, carry
-# the gated bank (flow/gated.mk). make signoff and make release assemble
-# every set again after their runs, so that each carries its verdict.
+# (tools/eco.mk). Release 1.4's sets, in build/handoff/release-1.4, carry
+# the gated bank of release 1.2 (flow/gated.mk) and are the bins that
+# ship. make signoff and make release assemble every set again after their
+# runs, so that each carries its verdict.
 
 .PHONY: handoff handoff-bank handoff-top handoff-bank-1250 handoff-top-1250
 
@@ -50,7 +51,7 @@ handoff_files = $(call handoff_parts,$(1),$(2)) $(1)/$(2)_TT.lib $(1)/$(2)_FF.li
 
 ## assembly
 
-handoff_label = $(if $(findstring 1300,$(1)),1.30,$(if $(findstring 1200,$(1)),1.20,1.25)) GHz$(if $(findstring release-1.2,$(1)), of release 1.2)$(if $(findstring release-1.3,$(1)), of release 1.3)
+handoff_label = $(if $(findstring 1300,$(1)),1.30,$(if $(findstring 1200,$(1)),1.20,1.25)) GHz$(if $(findstring release-1.4,$(1)), of release 1.4)$(if $(findstring release-1.3,$(1)), of release 1.3)
 
 # $(call handoff_set,LEVEL,REVISION,FILES,GDS,DEF,NETLIST,SPEF): a fresh set
 define handoff_set
@@ -123,7 +124,7 @@ for round in $$(seq 1 $(HANDOFF_ROUND)); do \
   cp build/$(1)/eco$$round/count.txt $(2)/eco/round$${round}_count.txt && \
   cp build/$(1)/flow/reports/asap7/$(1)/eco$$round/eco_round.txt $(2)/eco/round$${round}_report.txt || exit 1; \
 done
-cp --parents flow/eco/round.tcl flow/eco.mk tools/eco.mk tools/eco_repair.tcl scripts/eco_count.tcl $(2)/eco/
+cp --parents flow/eco/round.tcl flow/common/hold_ends.tcl flow/eco.mk tools/eco.mk tools/eco_repair.tcl scripts/eco_count.tcl $(2)/eco/
 endef
 
 handoff-bank-1250: $(BANK_1250_PARTS)
@@ -154,13 +155,13 @@ $(TOP_ROUND)/rob_top_scan.txt: $(TOP_ROUND)/final.gds $(BANK_1250)/rob_bank_scan
 	$(call handoff_scan,$(TOP_ROUND)/final.def,$(BANK_1250)/rob_bank.lef,rob_bank=$(BANK_1250)/rob_bank_scan.txt)
 
 
-## release 1.2
+## release 1.4: the gated bank of release 1.2 and the repaired top
 
 .PHONY: handoff-gated handoff-bank-gated handoff-top-gated handoff-bank-gated-1250 handoff-top-gated-1250
 
 handoff-gated: handoff-bank-gated handoff-top-gated handoff-bank-gated-1250 handoff-top-gated-1250
 
-GATED_HANDOFF := release-1.2
+GATED_HANDOFF := release-1.4
 GATED_BANK_SPEF = $(GATED_BANK)/rob_bank.spef
 
 # $(call handoff_gate,SET): the ECO stage's record and scripts
@@ -185,7 +186,7 @@ handoff-bank-gated-1250: $(call handoff_parts,$(GATED_BANK_1250),rob_bank)
 handoff-top-gated: $(call handoff_parts,$(GATED_TOP),rob_top)
 	$(call handoff_set,rob_top,$(GATED_HANDOFF)/1200,$(call handoff_files,$(GATED_TOP),rob_top),$(GATED_TOP)/final.gds,\
 	  build/rob_top/final.def,build/rob_top/flow/results/asap7/rob_top/base/6_final.v,$(call handoff_spef,rob_top))
-	$(call handoff_close,rob_top,$(GATED_HANDOFF)/1200,rob_top_gated,the frozen top layout with the gated bank,$(GATED_TOP)/final.gds build/rob_top/final.def)
+	$(call handoff_close,rob_top,$(GATED_HANDOFF)/1200,rob_top_gated,the top layout with the gated bank,$(GATED_TOP)/final.gds build/rob_top/final.def)
 
 handoff-top-gated-1250: $(call handoff_parts,$(GATED_TOP_1250),rob_top)
 	$(call handoff_set,rob_top,$(GATED_HANDOFF)/1250,$(call handoff_files,$(GATED_TOP_1250),rob_top),$(GATED_TOP_1250)/final.gds,\

@@ -179,8 +179,10 @@ build/rob_top/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb
 	$(call layout_stamp,$(TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS))
 build/rob_top/stamps/grt: FORCE $(TOP_RESULTS)/4_cts.odb
 	$(call layout_stamp,$(TOP_RESULTS)/4_cts.odb)
+# The routed repair's margins and named hold ends are the top's settings
 build/rob_top/stamps/route: FORCE $(TOP_RESULTS)/5_1_grt.odb
-	$(call layout_stamp,$(TOP_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS))
+	$(call layout_stamp,$(TOP_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) flow/common/hold_ends.tcl \
+	  flow/rob_top/hold_ends.txt $(TOP_SETTINGS))
 build/rob_top/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb build/rob_bank/final.gds
 	$(call layout_stamp,$(TOP_RESULTS)/5_route.odb build/rob_bank/final.gds)
 build/rob_top/stamps/views: FORCE build/rob_top/final.gds

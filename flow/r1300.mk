@@ -62,7 +62,7 @@ bank-1300: $(R1300_BANK)/final.gds
 $(R1300_BANK)/stamp: FORCE $(GATED_BANK)/final.gds
 	@mkdir -p $(@D)
 	@{ $(LAYOUT_VERSION); echo '$(R1300_PERIOD_PS) $(R1300_BANK_ECO)'; \
-	  sha256sum $(R1300_BANK_START)/6_1_fill.odb $(R1300_BANK_START)/6_final.spef flow/eco/round.tcl \
+	  sha256sum $(R1300_BANK_START)/6_1_fill.odb $(R1300_BANK_START)/6_final.spef flow/eco/round.tcl flow/common/hold_ends.tcl \
 	    $(ECO_TOOL_FILES) scripts/eco_count.tcl $(BANK_SETTINGS); } > $@.new$$$$; \
 	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
@@ -159,17 +159,18 @@ R1300_TOP_LOGS := $(R1300_TOP_WORK)/logs/asap7/rob_top/$(R1300_VARIANT)
 R1300_BANK_VIEWS := $(foreach c,SS TT FF,$(R1300_BANK)/rob_bank_$(c).lib) $(R1300_BANK)/rob_bank.lef \
   $(R1300_BANK)/final.gds
 
-# The released top's settings (flow/rob_top/config.mk), with the 1.30 GHz
-# bank and the load-store output registers held in the south band through
-# global placement (T4, flow/r1300/lsu_band.tcl); the hooks then go on
-# with the released top's port buffer settings and chain stitch.
+# The released top's settings (flow/rob_top/config.mk) but its named hold
+# ends, with the 1.30 GHz bank and the load-store output registers held in
+# the south band through global placement (T4, flow/r1300/lsu_band.tcl);
+# the hooks then go on with the released top's port buffer settings and
+# chain stitch.
 #
 # The top's clock gates go to the tree's threshold ahead of global
 # placement (flow/r1300/gate_size.tcl): the RTL's ICGx1 in RVT slows 2.4
 # times from FF to SS against the tree's 1.45, which moved the gated
 # registers against the others from corner to corner (runs/release-1.3.rst).
 R1300_GATE_SIZE := R1300_GATE_FROM=ICGx1_ASAP7_75t_R R1300_GATE_TO=ICGx2_ASAP7_75t_L
-R1300_TOP_SETTINGS := BANK_VIEWS=$(CURDIR)/$(R1300_BANK) $(R1300_GATE_SIZE) \
+R1300_TOP_SETTINGS := BANK_VIEWS=$(CURDIR)/$(R1300_BANK) $(R1300_GATE_SIZE) ROUTED_HOLD_ENDS= \
   PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/r1300/lsu_band_pre.tcl LSU_BAND_PORT_TCL=$(PORT_BUFFER_SETTINGS_TCL) \
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/r1300/lsu_band_post.tcl LSU_BAND_NEXT_TCL=$(CURDIR)/flow/common/scan_insert.tcl
 
@@ -296,7 +297,7 @@ endef
 $(R1300_TOP)/stamps/eco: FORCE $(R1300_TOP_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	@{ $(LAYOUT_VERSION); echo '$(R1300_PERIOD_PS) $(R1300_TOP_ECO)'; \
-	  sha256sum $(R1300_TOP_RESULTS)/6_1_fill.odb $(R1300_TOP_RESULTS)/6_final.spef flow/eco/round.tcl \
+	  sha256sum $(R1300_TOP_RESULTS)/6_1_fill.odb $(R1300_TOP_RESULTS)/6_final.spef flow/eco/round.tcl flow/common/hold_ends.tcl \
 	    flow/eco/r1300_hold_ends.txt $(ECO_TOOL_FILES) scripts/eco_count.tcl $(R1300_BANK_VIEWS); } > $@.new$$$$; \
 	  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
@@ -405,7 +406,7 @@ mkdir -p $(1)/r1300
 $(if $(filter rob_bank,$(2)),cp $(R1300_BANK)/eco_round.txt $(1)/r1300/eco_round_report.txt && \
   cp $(R1300_BANK)/count.txt $(1)/r1300/eco_round_count.txt,\
   cp $(R1300_TOP_REPORTS)/groups_3_place.txt $(R1300_TOP_REPORTS)/groups_5_route.txt $(R1300_TOP_REPORTS)/5_route.txt $(1)/r1300/)
-cp --parents flow/r1300.mk flow/r1300/*.tcl flow/eco/round.tcl $(1)/r1300/
+cp --parents flow/r1300.mk flow/r1300/*.tcl flow/eco/round.tcl flow/common/hold_ends.tcl $(1)/r1300/
 cp flow/r1300/handoff_status.txt $(1)/STATUS.txt
 endef
 

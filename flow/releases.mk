@@ -1,6 +1,8 @@
 # The released DEFs and netlists, built again, against the checksums in
-# their release notes: releases 1.1 and 1.2 must come out byte for byte
-# whatever later releases add (make release-sums, and before every sign-off)
+# their release notes: each must come out byte for byte whatever later
+# releases add (make release-sums, and before every sign-off). Releases 1.1
+# and 1.2 keep their banks here; their tops are built at their own commits,
+# since the top's RTL has changed since.
 
 .PHONY: release-sums release-sums-case
 
@@ -10,16 +12,16 @@ TOP_BASE_NETLIST := build/rob_top/flow/results/asap7/rob_top/base/6_final.v
 RELEASE_SUMS := \
   doc/release-1.1.rst "1.20 GHz" rob_bank DEF build/rob_bank/final.def \
   doc/release-1.1.rst "1.20 GHz" rob_bank netlist $(BANK_BASE_NETLIST) \
-  doc/release-1.1.rst "1.20 GHz" rob_top DEF build/rob_top/final.def \
-  doc/release-1.1.rst "1.20 GHz" rob_top netlist $(TOP_BASE_NETLIST) \
   doc/release-1.1.rst "1.25 GHz" rob_bank DEF build/rob_bank/final.def \
   doc/release-1.1.rst "1.25 GHz" rob_bank netlist $(BANK_BASE_NETLIST) \
-  doc/release-1.1.rst "1.25 GHz" rob_top DEF build/rob_top/eco$(ECO_LAST_ROUND)/final.def \
-  doc/release-1.1.rst "1.25 GHz" rob_top netlist build/rob_top/eco$(ECO_LAST_ROUND)/rob_top.v \
   doc/release-1.2.rst both rob_bank DEF build/rob_bank/gated/final.def \
   doc/release-1.2.rst both rob_bank netlist build/rob_bank/gated/rob_bank.v \
-  doc/release-1.2.rst "1.20 GHz" rob_top DEF build/rob_top/final.def \
-  doc/release-1.2.rst "1.25 GHz" rob_top DEF build/rob_top/eco$(ECO_LAST_ROUND)/final.def
+  doc/release-1.4.rst both rob_bank DEF build/rob_bank/gated/final.def \
+  doc/release-1.4.rst both rob_bank netlist build/rob_bank/gated/rob_bank.v \
+  doc/release-1.4.rst "1.20 GHz" rob_top DEF build/rob_top/final.def \
+  doc/release-1.4.rst "1.20 GHz" rob_top netlist $(TOP_BASE_NETLIST) \
+  doc/release-1.4.rst "1.25 GHz" rob_top DEF build/rob_top/eco$(ECO_LAST_ROUND)/final.def \
+  doc/release-1.4.rst "1.25 GHz" rob_top netlist build/rob_top/eco$(ECO_LAST_ROUND)/rob_top.v
 
 release-sums: build/rob_bank/final.gds build/rob_top/final.gds build/rob_top/eco$(ECO_LAST_ROUND)/final.gds \
     build/rob_bank/gated/final.gds

@@ -1,4 +1,4 @@
-# rob_top at 1.25 GHz: the frozen top after its timing ECO rounds, with the
+# rob_top at 1.25 GHz: the top after its timing ECO rounds, with the
 # frozen banks
 
 include = "signoff/rob_top.limits.toml"
@@ -11,7 +11,7 @@ patience = 6
 
 # The top's last ECO round (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
 [vars]
-round = "3"
+round = "2"
 
 # The constraints give the core clock CORE_PERIOD_PS; the port budgets in
 # them are shares of it

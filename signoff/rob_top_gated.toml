@@ -1,5 +1,5 @@
-# rob_top in release 1.2: the released top layout with the gated bank of
-# rob_bank_gated in its eight places
+# rob_top of release 1.4 at 1.20 GHz: the top's layout with the gated bank
+# of rob_bank_gated in its eight places
 
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top_gated.json"

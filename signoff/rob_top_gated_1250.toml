@@ -1,4 +1,4 @@
-# rob_top in release 1.2 at 1.25 GHz: the top after its timing ECO rounds,
+# rob_top of release 1.4 at 1.25 GHz: the top after its timing ECO rounds,
 # with the gated bank of rob_bank_gated_1250 in its eight places
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top_gated.json"
@@ -10,7 +10,7 @@ patience = 6
 
 # The top's last ECO round (ECO_ROUNDS in flow/eco.mk); -D round=N judges another
 [vars]
-round = "3"
+round = "2"
 
 # The constraints give the core clock CORE_PERIOD_PS; the port budgets in
 # them are shares of it
@@ -50,7 +50,7 @@ model = ["sim/fakeregfile_64x64.v"]
 figure = "power_mw"
 max = 187.8
 
-# The top's DEF is the released top's ECO round, the very file, so there
+# The top's DEF is its last ECO round, the very file, so there
 # is no [frozen] table: the sign-off command refuses a start that is the
 # final layout itself. Only the bank's abstract, views and GDS are new.
 [files]

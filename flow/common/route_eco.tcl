@@ -78,6 +78,57 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   repair_and_route
 }
 
+# Named hold ends, where ROUTED_HOLD_ENDS names a file: ends that flat timing
+# across the levels reads short of hold while this level alone does not.
+# Each gets a pad on its short branch (flow/common/hold_ends.tcl). Cells
+# already placed stay where they are, and only the pads' nets are routed.
+if {[info exists ::env(ROUTED_HOLD_ENDS)] && $::env(ROUTED_HOLD_ENDS) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] hold_ends.tcl]
+  extract_for_timing
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+  global_route -start_incremental
+  lassign [pad_hold_ends $::env(ROUTED_HOLD_ENDS) $::env(ROUTED_HOLD_PAD_CELL) \
+    $::env(ROUTED_HOLD_PAD_SETUP) eco] pads left
+  puts "eco: $pads named hold ends padded, $left left"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set padded_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set padded_nets [$net getName] $net
+      }
+    }
+  }
+  foreach {name net} $padded_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $padded_nets] nets of the pads routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_ends.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

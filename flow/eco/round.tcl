@@ -352,46 +352,9 @@ if {[info exists ::env(ECO_HOLD_PAD_TARGET)] && $::env(ECO_HOLD_PAD_TARGET) ne "
 # which every path still has ECO_HOLD_PAD_SETUP of setup, so that the pad
 # delays the short branch and not the end's latest one.
 if {[info exists ::env(ECO_HOLD_ENDS)] && $::env(ECO_HOLD_ENDS) ne ""} {
-  set end_pads 0
-  set ends_left 0
-  set handle [open $::env(ECO_HOLD_ENDS)]
-  set lines [split [read $handle] \n]
-  close $handle
-  foreach line $lines {
-    set name [lindex [string trim $line] 0]
-    if {$name eq "" || [string index $name 0] eq "#"} {
-      continue
-    }
-    set end [get_pins -quiet $name]
-    if {$end eq ""} {
-      puts "eco: named hold end $name is not in this level"
-      incr ends_left
-      continue
-    }
-    set path [lindex [find_timing_paths -to $end -path_delay min -scene fast] 0]
-    set where ""
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      set setup [get_property $pin slack_max]
-      if {$setup ne "INF" && $setup >= $::env(ECO_HOLD_PAD_SETUP)} {
-        set where $pin
-        break
-      }
-    }
-    if {$where eq ""} {
-      puts "eco: named hold end $name: no pin on its shortest path with room for a pad"
-      incr ends_left
-      continue
-    }
-    puts [format "eco: named hold end %s: pad before %s (setup through it %.1f)" $name \
-      [get_full_name $where] [get_property $where slack_max]]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_PAD_CELL) -load_pins [list $where] -buffer_name hold_end_pad \
-      -net_name hold_end_pad
-    incr end_pads
-  }
+  source [file join [file dirname [file normalize [info script]]] .. common hold_ends.tcl]
+  lassign [pad_hold_ends $::env(ECO_HOLD_ENDS) $::env(ECO_HOLD_PAD_CELL) $::env(ECO_HOLD_PAD_SETUP) eco] \
+    end_pads ends_left
   figure hold_ends_file $::env(ECO_HOLD_ENDS)
   figure hold_end_pads $end_pads
   figure hold_ends_left $ends_left

@@ -154,6 +154,17 @@ export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_COMMON)/supply_connect.tcl
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN  = 2
 
+# Flat timing across both levels counts the resolution port's input budgets
+# from the register nearest the mean of all registers, about 40 ps before
+# the top's own at FF, so it reads their hold up to 5.6 ps worse than the
+# top alone. The two ends that it read under 2 ps of hold get a pad on
+# their short branch after the routed repair (flow/common/hold_ends.tcl). A
+# hold margin of 10 ps in that repair took 2,300 buffers and did not reach
+# them, because the ends' setup would have paid (runs/release-1.4.rst).
+export ROUTED_HOLD_ENDS      = $(TOP_LAYOUT)/hold_ends.txt
+export ROUTED_HOLD_PAD_CELL  = BUFx2_ASAP7_75t_SL
+export ROUTED_HOLD_PAD_SETUP = 25
+
 # Filler cells only: decap cells placed after routing can break spacing to
 # the wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
