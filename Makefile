@@ -121,17 +121,14 @@ check-top:
 
 ## sign-off
 
-# Each release signs off its bins: release 1.4 the repaired top, laid out
+# Each release signs off its bins. Release 1.4 is the mended top, laid out
 # again at 1.20 GHz and taken to 1.25 GHz by the ECO rounds, with release
-# 1.2's gated bank (flow/gated.mk), and release 1.3 the 1.30 GHz bank and
-# top (flow/r1300.mk). Releases 1.1 and 1.2 are signed off at their own
-# commits, f7286c3 and 9c679f9, whose tops this RTL no longer builds;
-# their banks come out byte for byte here (make release-sums). RELEASES
-# selects which are run; all by default. A release names any number of
-# banks and tops.
-RELEASES ?= 1.3 1.4
-SIGNOFF_BANKS_1.3 := rob_bank_1300
-SIGNOFF_TOPS_1.3 := rob_top_1300
+# 1.2's gated bank (flow/gated.mk). Releases 1.1, 1.2 and 1.3 are signed off
+# at their own commits, f7286c3, 9c679f9 and f81141f, whose tops this RTL
+# no longer builds; the banks of 1.1 and 1.2 come out byte for byte here
+# (make release-sums). RELEASES selects which are run; all by default. A
+# release names any number of banks and tops.
+RELEASES ?= 1.4
 SIGNOFF_BANKS_1.4 := rob_bank_gated rob_bank_gated_1250
 SIGNOFF_TOPS_1.4 := rob_top_gated rob_top_gated_1250
 
@@ -139,15 +136,12 @@ SIGNOFF_TOPS_1.4 := rob_top_gated rob_top_gated_1250
 # a bin, each with its bad inputs (checks-cases): the gated bank in each top
 # of release 1.4, with the clock and view comparison against the frozen
 # bank, the register-file port clock check on both benches, the proofs of
-# the patched RTL and of the top's netlist; the 1.30 GHz levels of release
-# 1.3, with the bank views' minimum period and the proofs of both new
-# netlists. Each stage's output is in build/runs/checks_STAGE.log.
+# the patched RTL and of the top's netlist, and the extra bench with its
+# cases. Each stage's output is in build/runs/checks_STAGE.log.
 SIGNOFF_CHECKS := check-targets scan-shift xprop flat-timing clock-report checks-cases
-SIGNOFF_CHECK_STAGES_1.3 := r1300
 SIGNOFF_CHECK_STAGES_1.4 := gated gated1250
 SIGNOFF_CHECKS_gated := gate-clocks macro-clocks macro-clocks-top equiv-gated equiv-patch equiv-top \
   extra-bench extra-bench-case
-SIGNOFF_CHECKS_r1300 := view-periods view-periods-case equiv-1300
 
 # A release's banks run side by side, then its tops one after the other,
 # since a top's run takes about 24 GB. The tops run only once every bank of
@@ -197,7 +191,7 @@ exit $$status
 endef
 
 # What every release's runs read: the layouts of all releases
-SIGNOFF_BUILD := all eco gated r1300 release-sums
+SIGNOFF_BUILD := all eco gated release-sums
 
 signoff: $(SIGNOFF_BUILD)
 	$(call signoff_all,)
@@ -206,19 +200,8 @@ signoff: $(SIGNOFF_BUILD)
 release: $(SIGNOFF_BUILD)
 	$(call signoff_all,--release)
 
-# CI lays out the banks first, then the released top and the 1.30 GHz top
-# side by side: one top flow peaks at about GB (runs/release-1.3.rst), and
-# the two take 4 and 8 of the machine's cores
-.PHONY: ci-levels
-ci-levels: views-bank views-bank-1300 synth-top-1300
-	@mkdir -p build/runs; status=0; \
-	$(MAKE) --no-print-directory final-top > build/runs/ci_top.log 2>&1 & released=$$!; \
-	$(MAKE) --no-print-directory final-top-1300 > build/runs/ci_top_1300.log 2>&1 & fast=$$!; \
-	wait $$released || { tail -20 build/runs/ci_top.log; echo "released top's layout FAILED (build/runs/ci_top.log)"; status=1; }; \
-	wait $$fast || { tail -20 build/runs/ci_top_1300.log; echo "1.30 GHz top's layout FAILED (build/runs/ci_top_1300.log)"; status=1; }; \
-	exit $$status
-
-ci: check synth ci-levels early $(CI_GOALS)
+# CI lays out the bank, then the top
+ci: check synth final-top early $(CI_GOALS)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -8,6 +8,12 @@
 # and its load-store output registers in the south band. Both are FLOW_VARIANT
 # r1300 of their level. Releases 1.1 and 1.2 keep their own variants, stamps
 # and files, and nothing here is read by their stages.
+#
+# Release 1.3 is built and judged at its own commit, f81141f. Its rules stay
+# here outside the build and CI: the top's ECO round names hold ends of that
+# layout, and on release 1.4's mended RTL these rules lay out a top that
+# routes at -88.3 ps of setup and -22.9 ps of hold, which no sign-off run
+# has judged (runs/release-1.4.rst).
 
 .PHONY: r1300 bank-1300 views-bank-1300 synth-top-1300 place-top-1300 cts-top-1300 \
         grt-top-1300 route-top-1300 final-top-1300 eco-top-1300 views-top-1300 view-periods view-periods-case \
@@ -365,16 +371,7 @@ check-layout-1300: $(R1300_TOP_RESULTS)/5_route.odb
 	  $(R1300_TOP_LOGS)/4_1_cts.log
 
 
-## continuous integration
-
-# The ECO round on the gated bank and its views with their period check,
-# the new top through its final stage (laid out beside the released top by
-# ci-levels in the Makefile), its early sign-off, the routed top's check,
-# the new configurations' lock and design checks, both proofs and the
-# top's proof on a bad input. The new configurations' bench is the same
-# design's bench that check-gated runs for release 1.2.
-CI_GOALS += bank-1300 view-periods view-periods-case route-top-1300 check-layout-1300 early-top-1300 \
-  check-1300 equiv-bank-1300 equiv-top-1300 equiv-top-1300-case
+## lock and design checks of the configurations
 
 check-1300:
 	@mkdir -p build/runs; status=0; \
@@ -394,7 +391,6 @@ check-1300:
 .PHONY: handoff-1300 handoff-bank-1300 handoff-top-1300
 
 handoff-1300: handoff-bank-1300 handoff-top-1300
-handoff: handoff-1300
 
 R1300_HANDOFF := release-1.3/1300
 
