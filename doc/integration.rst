@@ -3,37 +3,36 @@ Integration notes
 
 gumweed-rob is delivered as one hardened block, ``rob_top``, with its eight
 ``rob_bank`` partitions inside. Each core carries one copy. It ships in two
-revisions with the same function, floorplan, pins, macros and clock tree:
-
-==========  ==========  ==============================  ========================
-Revision    ``clk``     Layout                          Sign-off configuration
-==========  ==========  ==============================  ========================
-1.20 GHz    833.3 ps    the frozen routed levels        ``rob_bank``, ``rob_top``
-1.25 GHz    800 ps      the frozen routed bank; the     ``rob_bank_1250``,
-                        top's last timing ECO round     ``rob_top_1250``
-==========  ==========  ==============================  ========================
-
-Release 1.2 is the next stepping of both bins. It has the same ports,
-pins, floorplan and function, and each bank's register files have their
-port clocks gated by their enables, which saves power at the workload
-(Power below). Its tops are the released layouts above, with the gated
-bank placed in them:
+speed bins with the same function, floorplan, pins and macros, from
+release 1.4:
 
 ==========  ==========  ==============================  ===========================
 Revision    ``clk``     Layout                          Sign-off configuration
 ==========  ==========  ==============================  ===========================
-1.20 GHz    833.3 ps    the gated bank; the frozen top  ``rob_bank_gated``,
+1.20 GHz    833.3 ps    the gated bank; the top         ``rob_bank_gated``,
                                                         ``rob_top_gated``
 1.25 GHz    800 ps      the gated bank; the top's last  ``rob_bank_gated_1250``,
                         timing ECO round                ``rob_top_gated_1250``
 ==========  ==========  ==============================  ===========================
 
+The gated bank is release 1.2's: each bank's register files have their
+port clocks gated by their enables, which saves power at the workload
+(Power below). Release 1.4's top is laid out again from RTL in which two
+faults of release 1.2 are mended, so its layout, clock tree and scan
+chains are new, and its timing figures below are its own. After a CONFIG
+write that a core reset overtakes, XFER now reads 0x4 (cut) where it
+stayed 0x0, and a resolution or kill of a tag in the cycle before the
+tag's report on ``res_alloc_*`` is now ignored with an error bit, where the
+block took it. Releases 1.1 and 1.2 shipped the same bins with the earlier
+top (doc/release-1.1.rst, doc/release-1.2.rst).
+
 Release 1.3 adds a third bin at 1.30 GHz. It has the same ports, pins,
-pin order, outlines and function; its bank is release 1.2's gated bank after
-a timing ECO round, and its top is laid out again in the same floorplan.
-Release 1.3 is not released: its sign-off runs pass, but the project's flat
-timing across both levels and its clock report miss (1.30 GHz bin below,
-and the release note):
+pin order and outlines; its bank is release 1.2's gated bank after a
+timing ECO round, and its top is laid out again in the same floorplan,
+from the RTL before release 1.4's mends. Release 1.3 is not released: its
+top as a clean build makes it misses sign-off's hold by 1.6 ps, and the
+project's flat timing across both levels and its clock report miss
+(1.30 GHz bin below, and the release note):
 
 ==========  ==========  ==============================  ===========================
 Revision    ``clk``     Layout                          Sign-off configuration
@@ -133,10 +132,12 @@ shift. Every clock is timed with 25 ps of setup and 8 ps of hold
 uncertainty and 5% on-chip variation.
 
 The timing views carry each level's insertion delay, so the chip's tree can
-balance ``clk`` at the block's pin against them. The figures below are of
-the 1.20 GHz layouts of the netlist freeze (commit 83941df), from the
-project's clock report on both levels' netlists and parasitics (``make
-clock-report CHECK_STAGE=final``) and from the bank's whole sign-off run:
+balance ``clk`` at the block's pin against them. The bank's figures are of
+the bank as frozen (commit 83941df), whose register clocks the gated bank
+keeps within 1 ps (``make gate-clocks``). The top's are of release 1.4's
+1.20 GHz layout, from the project's clock report on both levels'
+netlists and parasitics (``make clock-report CHECK_STAGE=gated``) and from
+the top's whole sign-off run:
 
 ==================================  ======================  ==================================
 Figure                              Value                   Run
@@ -145,25 +146,23 @@ bank, mean register arrival         177.0 ps SS,            bank whole sign-off 
                                     128.3 ps TT,
                                     101.3 ps FF
 bank, skew between registers        15.5 ps                 bank whole sign-off run
-top ``clk`` registers, insertion    356.4 to 372.6 ps SS,   clock report
-                                    214.5 to 231.9 ps FF
-bank registers at the top           330.1 to 369.6 ps SS    clock report
+top ``clk`` registers, insertion    367.8 to 392.5 ps SS,   clock report
+                                    217.3 to 231.4 ps FF
+bank registers at the top           342.4 to 403.7 ps SS,   clock report
+                                    the register files'
+                                    clock pins the latest
 bank registers from the top's mean  16.5 ps earlier SS,     clock report
-                                    11.4 ps earlier FF
-skew on a bank interface            -27.8 to +23.8 ps SS    clock report, capture side's mean
+                                    8.7 ps earlier FF
+skew on a bank interface            -30.1 to +33.1 ps SS    clock report, capture side's mean
                                                             less the launch side's
-``ring_clk`` registers, insertion   159.6 to 170.4 ps SS    clock report
-top, sign-off latency and skew      338 ps, 18.6 ps         top whole sign-off run
+``ring_clk`` registers, insertion   178.5 to 182.8 ps SS    clock report
+top, sign-off latency and skew      353.4 ps, 20.8 ps       top whole sign-off run
 ==================================  ======================  ==================================
 
 The ECO rounds leave the clock tree as it is: each round counts the tree's
-cells and nets before and after and stops on a change (none in the three
-rounds), and ``rob_top_1250``'s frozen check holds the tree against the
-freeze. No round rerouted a net, and the 1.25 GHz revision ships the
-frozen bank, so the 1.25 GHz latencies are those above: the bank's 1.25 GHz
-run reads the same 177.0 ps mean register arrival and 15.5 ps of skew at SS,
-the top's 1.25 GHz run 337.7 ps of latency and 18.8 ps of skew (338 ps
-and 18.6 ps at 1.20 GHz).
+cells and nets before and after and stops on a change (none in the two
+rounds). The 1.25 GHz top's clock report reads the same figures within
+0.2 ps (``CHECK_STAGE=gated1250``), and its sign-off run reads 353.4 ps of latency and 20.8 ps of skew, as at 1.20 GHz.
 
 Resets
 ------
@@ -261,8 +260,8 @@ rising edge, so no lockup latches are needed at the block's edge.
 ``rob_top`` brings out 31 chains on ``scan_in`` and ``scan_out``. The bank
 chains come first: chain ``3k + j`` is chain ``j`` of ``u_bank_k``. Then
 come the top's own chains, with the ring's chain last. The lengths below are
-from ``make scan-shift CHECK_STAGE=final`` on the layouts of the netlist
-freeze (commit 83941df), which shifted every chain through the top's pins.
+from ``make scan-shift CHECK_STAGE=gated`` on release 1.4's 1.20 GHz
+layouts, which shifted every chain through the top's pins.
 
 ===========  ============  ==================  =========================
 Chains       Clock         Flops a chain       Source
@@ -312,10 +311,10 @@ between the bank and the top (1.5% each, 9.5 mV of the 0.63 V supply at
 SS). Any drop in the chip's grid above the block comes on top of that.
 
 The specification assumes 2 mW for each of the 16 SRAM macros. We keep the
-SRAMs' Liberty power instead, which at the workload is 8.6 mW a macro in the
-bank's whole sign-off run, as a margin in the drop. The top loads each bank
-instance with that run's whole power, 24.6 mW of which 17.2 mW is in the
-two SRAMs.
+SRAMs' Liberty power instead, as a margin in the drop, and the top loads
+each bank instance with its bank run's whole power. Before the register
+files' port clocks were gated (release 1.1, layouts of 83941df), the
+figures were these:
 
 ===========================  ==========  =====================================
 Figure                       Value       Run
@@ -326,57 +325,53 @@ top static IR drop           0.88% VDD,  top whole sign-off run, 83941df
                              0.86% VSS
 ===========================  ==========  =====================================
 
-The drops of the two levels add to 2.13% at 1.20 GHz, within the
-specification's 3%. At 1.25 GHz the bank's run (``rob_bank_1250`` on the
-frozen bank) reads 25.5 mW and 1.29%, and ``rob_top_1250`` loads each bank with
-those 25.5 mW: 0.91% on VDD and 0.89% on VSS at 234.8 mW in all, 2.20%
-with the bank's own, within the specification's 3%.
+The shipping figures, with the gated bank, follow.
 
-Release 1.2 power
-~~~~~~~~~~~~~~~~~
+Power with the gated bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gated bank has one layout for both bins, with views written at each
-clock (``build/rob_bank/gated`` and ``build/rob_bank/gated/rev1250``). Its
-port views are within 1.0 ps of release 1.1's, arc by arc, so the tops
-time the same. The clock pin's own arcs differ: the latest tree path is
-11 ps longer at FF, because the register files' clocks now pass a gate,
-and the minimum low pulse 25 ps longer at SS. The power figures below are
-estimates, because the register file's model charges every clock edge in
-full, while a compiled SRAM gates much of its own clocking.
+The gated bank of releases 1.2 and 1.4 has one layout for both bins, with
+views written at each clock (``build/rob_bank/gated`` and
+``build/rob_bank/gated/rev1250``). Its port views are within 1.0 ps of the
+frozen bank's, arc by arc. The clock pin's own arcs differ: the latest
+tree path is 11 ps longer at FF, because the register files' clocks pass
+a gate, and the minimum low pulse 25 ps longer at SS. The power figures
+below are estimates, because the register file's model charges every
+clock edge in full, while a compiled SRAM gates much of its own clocking.
 
 =======================  ===========  ===========  ===========  ===========
 Figure                   1.20 GHz     1.20 GHz     1.25 GHz     1.25 GHz
-                         release 1.1  release 1.2  release 1.1  release 1.2
+                         release 1.2  release 1.4  release 1.2  release 1.4
 =======================  ===========  ===========  ===========  ===========
-bank power               24.6 mW      18.0 mW      25.5 mW      18.6 mW
-bank static IR drop      1.25%        0.77%        1.29%        0.79%
-top static IR drop, VDD  0.88%        0.65%        0.91%        0.67%
-top power, banks in it   226.7 mW     173.9 mW     234.8 mW     179.8 mW
+bank power               18.0 mW      18.0 mW      18.6 mW      18.6 mW
+bank static IR drop      0.77%        0.77%        0.79%        0.79%
+top static IR drop, VDD  0.65%        0.65%        0.67%        0.67%
+top power, banks in it   173.9 mW     172.6 mW     179.8 mW     178.7 mW
 =======================  ===========  ===========  ===========  ===========
 
-Each gated top takes every bank's power from the gated bank's own run at
-its clock. Release 1.2's figures are from its sign-off runs
-(doc/release-1.2.rst), and release 1.1's from its release run. The
-drops of the two levels add to 1.42% at 1.20 GHz and 1.46% at 1.25 GHz,
-within the specification's 3%.
+Each top takes every bank's power from the gated bank's own run at its
+clock. The figures are from each release's sign-off runs
+(doc/release-1.2.rst, doc/release-1.4.rst). In release 1.4 the drops of
+the two levels add to 1.42% at 1.20 GHz and 1.46% at 1.25 GHz, within
+the specification's 3%. Release 1.1's bank, before its gates, drew
+24.6 mW at 1.20 GHz.
 
 Hand-off sets
 -------------
 
-``make handoff`` builds a set for each level and revision in
-``build/handoff/REVISION/LEVEL`` (``1200`` or ``1250``). ``make
-handoff-bank handoff-top`` builds the 1.20 GHz sets from the frozen layout,
-and ``make handoff-bank-1250 handoff-top-1250`` the 1.25 GHz sets: the
-bank's from the frozen layout with its views and mode constraints written
-at 800 ps, the top's from its last ECO round (round 3), or from round N
-with ``HANDOFF_ROUND=N``. make runs the rounds up to it first, each a stage
-that reruns only when its inputs change. ``make handoff-gated`` builds
-release 1.2's four sets in ``build/handoff/release-1.2/1200`` and
-``1250``: the gated bank with its views at each clock, with the ECO
-stage's report, patch and scripts in ``eco/``, and the tops' released
-layouts streamed again with the gated bank and their views written with
-the gated bank's. ``make signoff`` and ``make release`` assemble every set
-again after their runs, so that each ``signoff.txt`` carries its run.
+``make handoff`` builds a set for each level and revision. The shipping
+sets are release 1.4's, in ``build/handoff/release-1.4/1200`` and
+``1250`` (``make handoff-gated``): the gated bank with its views at each
+clock, with the ECO stage's report, patch and scripts in ``eco/``, and the
+top's layout of each bin streamed with the gated bank, its views written
+with the gated bank's. The 1.25 GHz top is its last ECO round (round 2), or
+round N with ``HANDOFF_ROUND=N``; make runs the rounds up to it first, each
+a stage that reruns only when its inputs change. ``build/handoff/1200``
+and ``1250`` hold the same tops with the bank before its gates, whose
+configurations (``rob_bank``, ``rob_top`` and their 1.25 GHz twins) no
+release signs off any more. ``make signoff`` and ``make release`` assemble
+every set again after their runs, so that each ``signoff.txt`` carries its
+run.
 
 =====================  =======================================================
 File                   Contents
@@ -421,24 +416,21 @@ also says whether the set's GDS and DEF are the files that the run judged.
 Not checked
 -----------
 
-* Both levels of both revisions are signed off: SIGNOFF PASS of the four
-  whole runs with the release bars, made by one ``make release`` in a clean
-  clone of commit f7286c3 (release 1.1, doc/release-1.1.rst), on layouts
-  byte for byte those of the netlist freeze (commit 83941df) and of the
-  top's ECO round 3. The tops' runs include ``levels`` and ``record``, and
-  the 1.25 GHz top's its ``frozen`` check against the freeze.
-* Release 1.2's four configurations are signed off with the release bars
-  in a clean clone (doc/release-1.2.rst), where release 1.1's four passed
-  again. Its power figures are estimates on the register file's model.
+* Release 1.4's four configurations are signed off in the working build
+  (doc/release-1.4.rst): SIGNOFF PASS of all four, the banks' runs also with the release bars, the tops' with ``--record`` and not with the release bars (nothing is pending for them). The bank is release 1.2's, whose
+  configurations were signed off with the release bars in a clean clone
+  (doc/release-1.2.rst). The power figures are estimates on the register
+  file's model.
 * Sign-off times the top with the bank's views as given and does not judge
   them against the bank's layout. The project's flat timing of both levels
   (every bank's own netlist and parasitics) is the cross-check: setup
-  +7.3 ps at SS and hold +3.3 ps at FF on the 1.20 GHz layouts, +4.4 ps and
-  +1.9 ps at 800 ps on the top's ECO round 3 with the frozen bank. Flat timing counts the port budgets
-  from the register nearest the mean arrival of all registers, the banks'
-  included, which at SS is about 70 ps earlier than the top's own register
-  that sign-off and the mode files name as reference; the chip should time the ports
-  against the mode files' reference.
+  +14.8 ps at SS and hold +4.5 ps at FF at 1.20 GHz, +9.0 ps and +4.0 ps at
+  800 ps on the top's ECO round 2, both with the gated bank. Flat timing
+  counts the port budgets from the register nearest the mean arrival of
+  all registers, the banks' included, which is earlier than the top's own
+  registers that sign-off and the mode files name as reference (41.6 ps
+  before the resolution port's ``kill_same_q`` registers at FF); the chip
+  should time the ports against the mode files' reference.
 * The mode files are written by the timer and not read back by sign-off,
   which reads ``LEVEL.sdc`` itself.
 * Crosstalk is not analysed, because the timer has no noise analysis.

@@ -99,6 +99,23 @@ flat-1300 (10)        65f1de9   both      flat STA        -20.6    -1,245    -21
 signoff-1300 (10)     65f1de9   rob_bank  whole sign-off  +20.6    0.0       +9.2   n/a       0      2,970.8
 signoff-1300 (10)     65f1de9   rob_top   whole sign-off  +7.0     0.0       +0.2   n/a       0      11,570.3
 ci                    b764578   both      detailed route  pass     n/a       n/a    n/a       0      n/r
+first-layout (11)     5766f49+  rob_top   detailed route  +13.1    0.0       +5.4   n/r       0      n/r
+first-layout (11)     5766f49+  both      flat STA        +14.8    0.0       -0.2   n/a       n/a    n/a
+hold-margin-10 (11)   5766f49+  rob_top   detailed route  +13.3    0.0       +4.8   n/r       n/r    n/r
+hold-ends (11)        e3b2fb0   rob_top   detailed route  +13.1    0.0       +9.4   n/r       0      n/r
+eco1-1250 (11)        e3b2fb0   rob_top   ECO round       +7.7     0.0       +8.7   n/a       0      n/r
+eco2-1250 (11)        e3b2fb0   rob_top   ECO round       +10.1    0.0       +8.6   n/a       0      n/r
+flat-1200 (11)        e3b2fb0   both      flat STA        +14.8    0.0       +4.5   n/a       n/a    n/a
+flat-1250 (11)        e3b2fb0   both      flat STA        +9.0     0.0       +4.0   n/a       n/a    n/a
+signoff-1.4 (11)      e3b2fb0   rob_bank  whole sign-off  +69.2    0.0       +9.2   n/a       0      2,970.8
+signoff-1.4 (11)      e3b2fb0   rob_top   whole sign-off  +11.6    0.0       +9.1   n/a       0      11,263.3
+signoff-1.4 (11)      e3b2fb0   rob_bank  whole sign-off  +35.9    0.0       +9.2   n/a       0      2,970.8
+                                (800 ps)
+signoff-1.4 (11)      e3b2fb0   rob_top   whole sign-off  +2.3     0.0       +9.1   n/a       0      11,264.1
+                                (800 ps)
+r1300-mended (11)     e3b2fb0   rob_top   detailed route  -88.3    -3,761.8  -22.9  n/r       n/r    n/r
+                                769.2 ps
+ci                    011418a   both      detailed route  pass     n/a       n/a    n/a       0      n/r
 ====================  ========  ========  ==============  =======  ========  =====  ========  =====  ==================
 
 Hold is at FF. The top's routed area is its own cells, taps included.
@@ -182,6 +199,19 @@ check passed, release 1.3's included (the two top flows side by side,
 4 and 8 cores; one top flow peaked at 2.4 GB in detailed routing), and
 every bad input failed as it must. It missed the 30-minute aim.
 
+(11) Release 1.4, the mended top, in the working build
+(runs/release-1.4.rst). The ``first-layout`` and ``hold-margin-10`` rows
+were made from the working tree of 5766f49 with the make rules that
+e3b2fb0 commits, less the named hold ends; the flat row is at 1.20 GHz
+with the gated bank (-0.1 ps on round 2 with the frozen bank). Slack is
+the router's extraction for the routed and ECO rows, and flat timing's
+for the flat rows, at 800 ps for the 1.25 GHz rounds. The sign-off runs
+are the tops' with ``--record`` and the banks' without. The
+``r1300-mended`` row is release 1.3's top laid out from the mended RTL
+by a clean clone's CI run of e3b2fb0, before those rules left the build.
+The ``ci`` row of 011418a is a clean clone's ``.ci/run`` with an empty
+home folder, beside the 1.25 GHz top's sign-off run.
+
 Records
 -------
 
@@ -198,5 +228,8 @@ Records
   equivalence and tests, and its first sign-off runs
 * ``release-1.3.rst``: release 1.3's bank ECO round, the top's placed trial,
   the three attempts at the resolution port and the project's checks
+* ``release-1.4.rst``: the tests of the mended faults, the top laid out
+  again, the named hold ends, the ECO rounds, the project's checks and the
+  sign-off runs
 * ``signoff.csv``: the figures that the sign-off command records with
   ``--record`` and compares in CI and releases (written by that command)

@@ -124,33 +124,33 @@ rob_top_gated,bench_cycles,3543
 rob_top_gated,bench_dispatch_per_kcycle,7948
 rob_top_gated,bench_free_per_kcycle,7940
 rob_top_gated,bench_resolve_to_free_cycles,8
-rob_top_gated,cell_area_um2,11550.7
+rob_top_gated,cell_area_um2,11263.3
 rob_top_gated,core_area_um2,83371.9
 rob_top_gated,die_area_um2,83656.1
 rob_top_gated,excepted_endpoints,88
 rob_top_gated,exceptions,10
-rob_top_gated,hold_slack_ns,0.008589
+rob_top_gated,hold_slack_ns,0.009088
 rob_top_gated,max_delays_ns,0.8
 rob_top_gated,period_ns,0.8333
-rob_top_gated,power_mw,173.869
-rob_top_gated,setup_slack_ns,0.008261
-rob_top_gated,synth_cells,65343
+rob_top_gated,power_mw,172.632
+rob_top_gated,setup_slack_ns,0.011597
+rob_top_gated,synth_cells,64593
 rob_top_gated,timed_endpoints,37110
-rob_top_gated,wire_length_um,976243
+rob_top_gated,wire_length_um,958779
 rob_top_gated_1250,bench_cycles,3543
 rob_top_gated_1250,bench_dispatch_per_kcycle,7948
 rob_top_gated_1250,bench_free_per_kcycle,7940
 rob_top_gated_1250,bench_resolve_to_free_cycles,8
-rob_top_gated_1250,cell_area_um2,11558
+rob_top_gated_1250,cell_area_um2,11264.1
 rob_top_gated_1250,core_area_um2,83371.9
 rob_top_gated_1250,die_area_um2,83656.1
 rob_top_gated_1250,excepted_endpoints,88
 rob_top_gated_1250,exceptions,10
-rob_top_gated_1250,hold_slack_ns,0.008589
+rob_top_gated_1250,hold_slack_ns,0.009087
 rob_top_gated_1250,max_delays_ns,0.8
 rob_top_gated_1250,period_ns,0.8
-rob_top_gated_1250,power_mw,179.8
-rob_top_gated_1250,setup_slack_ns,0.004387
-rob_top_gated_1250,synth_cells,65343
+rob_top_gated_1250,power_mw,178.724
+rob_top_gated_1250,setup_slack_ns,0.002292
+rob_top_gated_1250,synth_cells,64593
 rob_top_gated_1250,timed_endpoints,37110
-rob_top_gated_1250,wire_length_um,975498
+rob_top_gated_1250,wire_length_um,958729
