@@ -308,7 +308,10 @@ Address  Name       Fields                                          Reset
 1        XFER       [0] the last CONFIG write reached the core,     0x0000
                     [1] a transfer is in progress,
                     [2] a transfer or reload was cut by a core
-                    reset, or a CONFIG write was overtaken by one
+                    reset, or a CONFIG write was taken during one
+                    (while ``rst_n`` is low or at the first
+                    ``ring_clk`` edge after it rises, at the
+                    second edge either way) or overtaken by one
                     before its transfer started
 2        STATUS     [0] free_error, [1] gen_error, [2] the core is  0x0000
                     in reset; a write with bit 15 set clears the

@@ -8,9 +8,10 @@ release 1.2's gated bank, byte for byte. The top is synthesized from the
 mended RTL and laid out again with release 1.2's flow, and the 1.25 GHz
 top is that layout after its timing ECO rounds.
 
-**Status: signed off.** All four configurations end SIGNOFF PASS.** The runs were made in the working build, the
-tops' with ``--record``, and not again with the release bars or in a clean
-clone; the project's checks pass at both bins' stages.
+**Status: signed off.** All four configurations end SIGNOFF PASS. The runs
+were made in the working build, the tops' with ``--record``, and not again
+with the release bars or in a clean clone; the project's checks pass at both
+bins' stages.
 
 Configurations
 --------------
@@ -33,11 +34,11 @@ covered by a test in the top's extra bench (``tb/rob_top_extra_tests.svh``,
 extra-bench-case``):
 
 * ``top_ring``: a CONFIG write that a core reset overtook before its
-  transfer started, or that was taken while the ring half still held a
-  short core reset, was turned into the reload and reported nowhere, so
-  XFER read 0x0 for good. Such a write is now reported as cut: XFER reads
-  0x4 until the next CONFIG write or a ring reset, while the reload still
-  brings the written value to the core (Interfaces, Configuration ring).
+  transfer started, or that was taken during a core reset, was turned
+  into the reload and reported nowhere, so XFER read 0x0 for good. Such a
+  write is now reported as cut: XFER reads 0x4 until the next CONFIG write
+  or a ring reset, while the reload still brings the written value to the
+  core (Interfaces, Configuration ring, the XFER row gives the window).
 * ``top_tags`` and ``top_resolve``: validation took a tag as live in the
   cycle before its report reached ``res_alloc_*``, so a resolution or kill
   in A+2 of a group accepted in cycle A cleared the tag's column and freed
